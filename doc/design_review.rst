@@ -1,0 +1,315 @@
+===========================
+Ratnapura-PTW design review
+===========================
+
+The plan of Ratnapura-PTW was reviewed against the requirements before design
+work, by working concrete cases through it: area and pins against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Only faults that could be shown with a failing case are
+kept. DR-1 to DR-13 come from the first review of the plan, DR-14 to DR-19 from a
+second review of the revised plan, and DR-20 to DR-27 were found while the
+specification was written. The fixes are part of the Ratnapura-PTW specification
+and the interface specification. A later change to the architecture gets the
+same review.
+
+The last column names the testbench run (latency, workload, random, maint,
+errors, ring, reset_core, reset_ring, reset_both, review), the flow run, the
+sign-off run or the ordering model that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 38 32 16
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - serious
+     - One extra stage between the guest read and the host read makes their gap
+       six edges, so the host read lands in a guest slot and meets that bank's
+       next guest lookup. A two-cycle compare does the same.
+     - Parity rule. Stages between the reads come in pairs, single stages go
+       before the guest read or after the host read. The pipeline has two
+       compare stages and keeps a gap of five edges.
+     - latency over all 64 bank pairs, and an assertion in every run that no
+       bank sees two accesses at one edge
+   * - DR-2
+     - serious
+     - A walk reads the old host entry of guest table page G. An invalidation
+       covering G clears the walk cache, and the walk then fills G behind the
+       clear. The invalidation completes, and a later walk uses the stale
+       entry.
+     - Walks busy in the clear phase are marked no-fill and still respond. The
+       invalidation completes after them and after the walks of earlier
+       lookups (extended by DR-14 and DR-15).
+     - maint, an invalidation racing a walk fill. Ordering model
+   * - DR-3
+     - serious
+     - A guest range outputs guest physical page 0x10_0000_0000. Host lookups
+       hash and tag only bits 35:0, so it hits the host range of page 0 and
+       returns a wrong host page.
+     - Guest physical pages have 36 bits. INSTALL refuses a guest range whose
+       output passes bit 35 (status 4), and a guest add that carries past it
+       gives FAULT 2.
+     - errors, refusal at the boundary. Checked installs cannot produce
+       FAULT 2 or 4, so errors writes such a descriptor straight into the
+       macro model
+   * - DR-4
+     - serious
+     - A guest miss, a guest fault or a lost host arbitration has no path back,
+       because the response crossbar takes only host-bank results. The port
+       never gets its response.
+     - Each guest bank has a result lane into the response crossbar (16
+       sources), arriving at the same edge as host results.
+     - random and latency, one fixed response per accepted request, of every
+       kind, at the fixed edge
+   * - DR-5
+     - fatal
+     - A core reset alone zeroes the walker's credits while the L2 keeps its
+       grants, so no walk can issue again. A read in flight returns after the
+       reset and is taken by a new walk in the same slot.
+     - ``rd_link_up``. The L2 grants only while it is high and forgets grants
+       and outstanding reads when it falls. Beats for a slot without an
+       outstanding read, or before the first credit, are dropped and counted.
+     - reset_core, a reset with reads outstanding, then walks with correct data
+   * - DR-6
+     - serious
+     - Ports 1 and 7 send to host bank 5 in every slot. Port 0 replays every 16
+       cycles and always meets the same round-robin pointer, so it is retried
+       forever.
+     - A retry flag gives the lost lookup's replay priority at the host
+       arbiter (refined by DR-17 and DR-24).
+     - review, the three-port pattern. Ordering model, bounded retries
+   * - DR-7
+     - serious
+     - The core domain resets while the register block holds acknowledge with
+       read data. The ring side samples acknowledge and takes reset data as a
+       good read. A ring access during a core reset waits for the whole reset.
+     - Each domain's in-reset level crosses into the other. The ring node
+       answers status 2 during a core reset and abandons its handshake. The
+       held read-data register has no reset.
+     - reset_core, a core reset in each cycle of a ring transfer. reset_ring
+   * - DR-8
+     - serious
+     - A flop behind a clock gate whose enable is unknown or low sees no edge
+       during synchronous reset. A walk slot's busy bit stays unknown after
+       reset, or a stale valid survives a reset in mid-traffic.
+     - The synchronized reset is ORed into every clock gate's enable. The
+       minimum reset length covers the synchronizer and the ring handshake
+       (DR-23).
+     - four-state simulation after reset. reset_core in mid-traffic
+   * - DR-9
+     - serious
+     - The IR analysis used 2.0 and 1.2 mW per macro, but the kit's Liberty
+       gives about 3.1 mW each, and sign-off adds stated macro power on top.
+       An M7 strap between reserved tracks can be only 32 nm wide and alone
+       drops about 2% of the supply.
+     - No macro power is stated, so Liberty's higher figure bounds the
+       requirements'. M7 carries only via landings, and the M6 straps lie
+       under the M8 straps.
+     - sign-off IR and grid checks on the routed block. Reserved-track check
+   * - DR-10
+     - serious
+     - With one net per macro input pin, about 8,744 pins each need two to five
+       hold buffers against the 50 ps hold, 17,000 to 44,000 cells outside the
+       estimate, and a bank channel overflows.
+     - The macros of a bank share address, chip enable and write data, with a
+       write enable each (about 2,400 nets). Hold cells are counted in the
+       estimate and the channel width.
+     - flow, placement and hold repair at the fast corner. Cell count per stage
+       in the run records
+   * - DR-11
+     - serious
+     - The ceiling is exactly 4000 nested hits per 1,000 cycles, so one
+       maintenance command, miss or conflict in the window fails the goal. A
+       random spread reaches about half.
+     - The sustained workload is defined. Eight distinct guest banks and eight
+       distinct host banks at every accept edge, all hits, no maintenance. The
+       random figure is recorded.
+     - workload, both figures
+   * - DR-12
+     - minor
+     - A walk slot that buffers a whole 512-bit line costs 4,096 scan flops,
+       about an eighth of the cell area, for one 64-bit entry per step.
+     - Each slot keeps only its 64-bit entry from the right beat.
+     - first synthesis, cell count by unit
+   * - DR-13
+     - minor
+     - Maintenance that wins both slots of an install at a bank that a port
+       streams to delays that port's lookups by four cycles, although the plan
+       said the latency was unchanged.
+     - Maintenance is one more requester in each bank's round robin, without
+       priority. The latency is fixed from admission, and waiting for
+       admission is contention.
+     - maint, maintenance under lookup load with a bounded admission wait
+   * - DR-14
+     - serious
+     - The walk-cache clear goes set by set. It clears set 5, walk W then writes
+       its old translation into set 5, and the clear goes on to set 255. W is
+       marked no-fill only when the clear ends, too late. The invalidation
+       completes with the old entry valid. A model with one set cannot show
+       this.
+     - Fills are discarded for the whole clear phase, and every walk busy
+       during it is marked no-fill. The ordering model has two walk-cache sets.
+     - maint, a fill in mid-clear. Ordering model
+   * - DR-15
+     - serious
+     - An invalidation is accepted at cycle 0 with nothing outstanding. Lookup L
+       is accepted at 96 and reads the old guest range at 99, the clear writes
+       that row at 101 and ends, and the invalidation completes at about 103.
+       L returns the old translation at 109. If L misses at the host stage, its
+       walk starts after the no-fill marking and its old result arrives long
+       after the completion.
+     - At the end of the clear phase the lookups accepted and not yet answered
+       are counted per port, queued ones included. The response waits for their
+       fixed responses and for every walk busy at the end of the clear or
+       started by them.
+     - maint, a lookup accepted in the clear phase that reads the old range,
+       with and without a walk. review
+   * - DR-16
+     - fatal
+     - Valid bits live in the macros, which a reset does not clear. Range R is
+       installed and ``rst_n`` is pulsed. The agent, starting with an empty
+       table, gives R's host pages to another guest, but a lookup for R still
+       hits and returns the old host page. At power-up the valid bits are
+       random.
+     - Init clears every range row and every walk-cache entry after each core
+       reset, before ready rises (128 and 256 cycles, done within 300 cycles
+       of the reset's end).
+     - reset_core, install then reset then a lookup that misses. Reset runs
+       from a random start state
+   * - DR-17
+     - serious
+     - Ports 1 and 2 keep host bank 5 busy through other guest banks. Port 0's
+       lookup A loses and its port is flagged. Port 0's next lookup B goes to
+       idle host bank 3, wins and clears the flag. A's replay, at least 13
+       cycles later, is unflagged and loses to a flagged lookup, without end.
+       A bound per port does not catch it.
+     - The flag stores the lost lookup's page, ASID and VMID. Only its replay is
+       marked and clears it, and the oldest flag wins. The bound is checked per
+       lookup.
+     - review, this pattern. Ordering model
+   * - DR-18
+     - serious
+     - Slot 3 reads line A and beat 0 returns with the error flag, which ends
+       the walk and frees the slot. A new walk in slot 3 reads line B and needs
+       beat 1. A's delayed beat 1 arrives and is taken as B's entry. The same
+       happens when a walk goes on as soon as its entry arrives in beat 0.
+     - A read stays outstanding until both beats have arrived, also after an
+       error. Until then its slot sends no other read and is not freed.
+     - errors, an error on beat 0 with a late beat 1. random, beats in either
+       order and interleaved
+   * - DR-19
+     - serious
+     - A port accepts A at edge *n* and must accept B at *n* + 2. Ready is
+       registered at the port, so its value for *n* + 2 is loaded at *n* + 1,
+       and A's grant must return within one cycle, about 1,480 ps of wire for
+       2 x 370 um. A two-cycle loop halves the throughput, and raising ready
+       early overwrites A when it loses its bank.
+     - Each port has a two-entry admission queue beside the arbiters and two
+       entry credits. Ready is derived from the credits, which return at
+       *n* + 3. The spare stage before the guest read carries the request, and
+       the latency becomes 14 cycles.
+     - workload, one request per port every two cycles. Flow, slack of the
+       credit leg
+   * - DR-20
+     - fatal
+     - The maintenance rule held ``mnt_req_ready`` low from a command's first
+       beat until its response was taken. INSTALL has two beats, so its second
+       beat is never accepted and the link hangs. With ready registered and
+       ``mnt_req_valid`` going straight into a flop, ready also cannot fall in
+       the cycle after a one-beat command.
+     - ``mnt_req_ready`` is never high in two consecutive cycles. After beat 0
+       of an INSTALL it rises again for beat 1, and after a command's last beat
+       it stays low until the response is taken.
+     - maint, INSTALL with both beats offered back to back, ready checked in
+       every cycle
+   * - DR-21
+     - serious
+     - The agent holds ``mnt_rsp_ready`` high and takes the response at edge
+       *t*. A valid flop fed only by registered inputs learns of it after *t*
+       and stays high for one more cycle, so the agent takes the same response
+       again at *t* + 1.
+     - ``mnt_rsp_ready`` reaches the response-valid flop through one gate, the
+       one port input not captured directly. It has 473 ps.
+     - maint, ``mnt_rsp_ready`` held high, one response per command
+   * - DR-22
+     - minor
+     - ``rst_n`` falls. The synchronized reset acts on the logic at the third
+       edge, but ``lk<i>_req_ready`` was loaded at the second edge and is still
+       high before the third. A request offered then completes its handshake
+       at an edge at which the input register is being reset, so a port takes
+       a transfer while the logic behind it is in reset. ``mnt_req_ready``
+       behaves alike.
+     - The reset synchronizer has an early output for the port outputs and
+       resets the rest one edge later. Outputs are quiet from edge 3 and the
+       logic is in reset from edge 4, so a transfer at edge 3 is taken in and
+       then dropped.
+     - reset_core and reset_both, a request in each cycle around the assertion
+   * - DR-23
+     - serious
+     - ``rst_n`` is held low for the former minimum of 16 cycles (14.4 ns)
+       while the ring node requests a ``CTX_BASE_LO`` write. The ring side sees
+       the core reset two or three ``ring_clk`` edges later (up to 15 ns, 20 ns
+       with a metastable first sample) and answers status 2. The core domain
+       has already left reset, still sees the request and does the write, so a
+       write reported as not done takes effect.
+     - ``rst_n`` low for at least 32 ``clk`` cycles (28.8 ns), so that the ring
+       side drops its request while the core domain is still in reset. The
+       ring node raises a new request only after acknowledge is low.
+     - reset_core at the minimum length with a ring write in each cycle of the
+       handshake. reset_both
+   * - DR-24
+     - serious
+     - The retry rule cleared a flag when its marked lookup ended at the guest
+       stage, and a lookup that loses host arbitration also ends there (it
+       returns on the result lane). A's marked replay loses to an older flag,
+       so A's flag clears and is set again as the youngest. Ports 1 and 2,
+       flagged in between, are older again, and the cycle can repeat without
+       bound.
+     - A marked lookup that loses keeps its flag and its age. The flag clears
+       only when a priority lookup wins or a marked lookup ends with a guest
+       miss or guest fault. A flagged replay then loses at most 7 more times.
+     - review, a marked replay that loses to an older flag. Ordering model
+   * - DR-25
+     - serious
+     - The first plan's fallback for a slow bank-to-bank crossing was two more
+       stages between the reads. With the admission queue the pipeline has 14
+       cycles, so that fallback gives 16, above the bound of 15. With host
+       arbiters at their own banks, bank 0 to bank 7 is one leg of about
+       290 um, about 580 ps of wire and 150 ps of arbitration, within about
+       20 ps of the period (estimates).
+     - The host arbiters sit with the admission arbiters in the middle of the
+       central channel, which splits the crossing into two legs of about
+       150 um. The one spare cycle may go only before the guest read or after
+       the host read.
+     - flow, slack of the bank-to-bank legs at placement. latency
+   * - DR-26
+     - minor
+     - At 85,000 cells of about 0.15 um2 (12,800 um2) the 62% outline would be
+       about 327 x 234 um, but the two bank rows need 332 um of width. The
+       smallest outline that holds them, 332 x 237 um, leaves about
+       23,000 um2 free, which the cells fill to 56%.
+     - None in the floorplan, since the macro sizes, the 1.4:1 ratio and the
+       rows fix the smallest outline. The outline is the larger of the 62%
+       outline and the bank-row outline, set from the first synthesis. A lower
+       starting utilization is recorded as a miss with its figure.
+     - floorplan check in CI. First synthesis, cell area
+   * - DR-27
+     - minor
+     - ``CTX_BASE`` has 40 bits in two registers written by two ring accesses.
+       A walk that reads its context between the writes uses the new low half
+       with the old high half, and reads a context from an unrelated page.
+       Walk-cache entries filled under the old base also survive the change.
+     - Software rule. ``CTX_BASE`` is written only while no lookups are sent
+       and no walk is busy, followed by an INVALIDATE of scope 0 if walks have
+       run. No hardware change.
+     - none needed, the testbench follows the rule
+
+Checked and found sound in the same reviews: the port, descriptor and request
+bit budgets, the reversible set-index fold, the parity of fixed responses and
+walk completions, admission fairness among ports, the routing capacity for the
+crossbar buses over the macro field, the cycle from the SRAM read to the compare
+register (about 560 ps after the derated read), and the registered port budgets.
