@@ -82,19 +82,25 @@ module ptw
 
   // RESETS AND SLOT PHASE
   logic rst;
+  logic rst_early;
   logic ring_rst;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic ring_rst_early;  // the ring domain has no ready output
+  /* verilator lint_on UNUSEDSIGNAL */
   logic phase;
 
   ptw_reset_sync u_core_reset (
     .clk     (clk),
-    .rst_n_in(rst_n),
-    .rst_out (rst)
+    .rst_n_in (rst_n),
+    .rst_early(rst_early),
+    .rst_out  (rst)
   );
 
   ptw_reset_sync u_ring_reset (
     .clk     (ring_clk),
-    .rst_n_in(ring_rst_n),
-    .rst_out (ring_rst)
+    .rst_n_in (ring_rst_n),
+    .rst_early(ring_rst_early),
+    .rst_out  (ring_rst)
   );
 
   ptw_slot_phase u_phase (
@@ -139,6 +145,7 @@ module ptw
     ptw_lookup_port u_port (
       .clk            (clk),
       .rst            (rst),
+      .rst_early      (rst_early),
       .scan_en        (scan_en),
       .phase          (phase),
       .init_done      (init_done),
@@ -299,6 +306,7 @@ module ptw
   ptw_walk_unit #(.WAYS(WAYS)) u_walk (
     .clk              (clk),
     .rst              (rst),
+    .rst_early        (rst_early),
     .scan_en          (scan_en),
     .walk_start       (walk_start),
     .walk_start_info  (walk_start_slot),

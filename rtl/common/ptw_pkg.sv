@@ -118,8 +118,9 @@ package ptw_pkg;
   } ptw_events_t;
 
   // SET INDEX OF A PAGE
-  function automatic logic [8:0] set_index(input logic [35:0] page, input logic [15:0] vmid);
-    set_index = page[26:18] ^ page[35:27] ^ vmid[8:0];
+  // region is page[35:18]
+  function automatic logic [8:0] set_index(input logic [17:0] region, input logic [8:0] vmid_low);
+    set_index = region[8:0] ^ region[17:9] ^ vmid_low;
   endfunction
 
 endpackage

@@ -2,6 +2,7 @@
 module ptw_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
+  output logic rst_early,
   output logic rst_out
 );
 
@@ -10,7 +11,13 @@ module ptw_reset_sync (
   ptw_sync #(.WIDTH(1)) u_sync (
     .clk(clk),
     .d  (~rst_n_in),
-    .q  (rst_out)
+    .q  (rst_early)
   );
+
+  // The logic resets one edge after rst_early, so that the ports' ready
+  // outputs are already low at the edge where the logic enters reset.
+  always_ff @(posedge clk) begin
+    rst_out <= rst_early;
+  end
 
 endmodule

@@ -4,6 +4,7 @@ module ptw_lookup_port
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_early,     // one edge ahead of rst
   input  logic        scan_en,
   input  logic        phase,
   input  logic        init_done,
@@ -72,7 +73,7 @@ module ptw_lookup_port
       lk_req_ready <= 1'b0;
     end else begin
       credits_q <= credits_next;
-      lk_req_ready <= !phase && init_done && (credits_next != 2'd0);
+      lk_req_ready <= !rst_early && !phase && init_done && (credits_next != 2'd0);
     end
   end
 
@@ -83,7 +84,7 @@ module ptw_lookup_port
     if (rst) begin
       lk_rsp_valid <= 1'b0;
     end else begin
-      lk_rsp_valid <= rsp_in_valid;
+      lk_rsp_valid <= rsp_in_valid && !rst_early;
     end
   end
 

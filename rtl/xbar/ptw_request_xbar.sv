@@ -44,7 +44,7 @@ module ptw_request_xbar
   for (genvar p = 0; p < PORTS; p++) begin : g_queue
     logic [8:0] index;
 
-    assign index = set_index(port_req[p].gvpn, port_req[p].vmid);
+    assign index = set_index(port_req[p].gvpn[35:18], port_req[p].vmid[8:0]);
     assign entry[p].bank = BANKS'(1) << index[2:0];
     assign entry[p].set = index[8:3];
     assign entry[p].mark = flag_valid[p] && (port_req[p][67:0] == flag_key[p]);
