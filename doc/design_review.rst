@@ -7,14 +7,16 @@ work, by working concrete cases through it: area and pins against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Only faults that could be shown with a failing case are
 kept. DR-1 to DR-13 come from the first review of the plan, DR-14 to DR-19 from a
-second review of the revised plan, and DR-20 to DR-27 were found while the
-specification was written. The fixes are part of the Ratnapura-PTW specification
+second review of the revised plan, DR-20 to DR-27 were found while the
+specification was written, and DR-28 came from the protocol models. The fixes are part of the Ratnapura-PTW specification
 and the interface specification. A later change to the architecture gets the
 same review.
 
 The last column names the testbench run (latency, workload, random, maint,
 errors, ring, reset_core, reset_ring, reset_both, review), the flow run, the
-sign-off run or the ordering model that covers the case.
+sign-off run or the Murphi model that covers the case. The models
+``ptw_messages`` and ``ptw_cycles`` are run by ``make model``, and a fault
+variant named beside a model is one that brings the fault back and must fail.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +46,7 @@ sign-off run or the ordering model that covers the case.
      - Walks busy in the clear phase are marked no-fill and still respond. The
        invalidation completes after them and after the walks of earlier
        lookups (extended by DR-14 and DR-15).
-     - maint, an invalidation racing a walk fill. Ordering model
+     - maint, an invalidation racing a walk fill. ``ptw_messages``
    * - DR-3
      - serious
      - A guest range outputs guest physical page 0x10_0000_0000. Host lookups
@@ -73,7 +75,10 @@ sign-off run or the ordering model that covers the case.
      - ``rd_link_up``. The L2 grants only while it is high and forgets grants
        and outstanding reads when it falls. Beats for a slot without an
        outstanding read, or before the first credit, are dropped and counted.
-     - reset_core, a reset with reads outstanding, then walks with correct data
+       Once it has granted the first credit of the new link, the L2 sends no
+       beat of an old read.
+     - reset_core, a reset with reads outstanding, then walks with correct
+       data. ``ptw_messages``, a core reset at any time
    * - DR-6
      - serious
      - Ports 1 and 7 send to host bank 5 in every slot. Port 0 replays every 16
@@ -81,7 +86,7 @@ sign-off run or the ordering model that covers the case.
        forever.
      - A retry flag gives the lost lookup's replay priority at the host
        arbiter (refined by DR-17 and DR-24).
-     - review, the three-port pattern. Ordering model, bounded retries
+     - review, the three-port pattern. ``ptw_cycles``, the retry bound
    * - DR-7
      - serious
      - The core domain resets while the register block holds acknowledge with
@@ -143,7 +148,9 @@ sign-off run or the ordering model that covers the case.
      - Maintenance is one more requester in each bank's round robin, without
        priority. The latency is fixed from admission, and waiting for
        admission is contention.
-     - maint, maintenance under lookup load with a bounded admission wait
+     - maint, maintenance under lookup load with a bounded admission wait.
+       ``ptw_cycles``, the admission-wait bound and variant
+       ``RESERVE_WRITE_SLOT``
    * - DR-14
      - serious
      - The walk-cache clear goes set by set. It clears set 5, walk W then writes
@@ -152,8 +159,9 @@ sign-off run or the ordering model that covers the case.
        completes with the old entry valid. A model with one set cannot show
        this.
      - Fills are discarded for the whole clear phase, and every walk busy
-       during it is marked no-fill. The ordering model has two walk-cache sets.
-     - maint, a fill in mid-clear. Ordering model
+       during it is marked no-fill. ``ptw_messages`` has two walk-cache sets.
+     - maint, a fill in mid-clear. review. ``ptw_messages``, variant
+       ``DISCARD_FILLS_IN_CLEAR``
    * - DR-15
      - serious
      - An invalidation is accepted at cycle 0 with nothing outstanding. Lookup L
@@ -165,9 +173,11 @@ sign-off run or the ordering model that covers the case.
      - At the end of the clear phase the lookups accepted and not yet answered
        are counted per port, queued ones included. The response waits for their
        fixed responses and for every walk busy at the end of the clear or
-       started by them.
+       started by them, taken when the counts reach zero, until each walk
+       completion has been passed to its port.
      - maint, a lookup accepted in the clear phase that reads the old range,
-       with and without a walk. review
+       with and without a walk. review. ``ptw_messages``, variants
+       ``COUNT_AT_CLEAR_END`` and ``SNAPSHOT_WALKS_AT_ZERO``
    * - DR-16
      - fatal
      - Valid bits live in the macros, which a reset does not clear. Range R is
@@ -190,7 +200,7 @@ sign-off run or the ordering model that covers the case.
      - The flag stores the lost lookup's page, ASID and VMID. Only its replay is
        marked and clears it, and the oldest flag wins. The bound is checked per
        lookup.
-     - review, this pattern. Ordering model
+     - review, this pattern. ``ptw_cycles``, variant ``FLAG_HOLDS_KEY``
    * - DR-18
      - serious
      - Slot 3 reads line A and beat 0 returns with the error flag, which ends
@@ -200,7 +210,8 @@ sign-off run or the ordering model that covers the case.
      - A read stays outstanding until both beats have arrived, also after an
        error. Until then its slot sends no other read and is not freed.
      - errors, an error on beat 0 with a late beat 1. random, beats in either
-       order and interleaved
+       order and interleaved. ``ptw_messages``, variant
+       ``HOLD_READ_FOR_BOTH_BEATS``
    * - DR-19
      - serious
      - A port accepts A at edge *n* and must accept B at *n* + 2. Ready is
@@ -272,7 +283,8 @@ sign-off run or the ordering model that covers the case.
      - A marked lookup that loses keeps its flag and its age. The flag clears
        only when a priority lookup wins or a marked lookup ends with a guest
        miss or guest fault. A flagged replay then loses at most 7 more times.
-     - review, a marked replay that loses to an older flag. Ordering model
+     - review, a marked replay that loses to an older flag. ``ptw_cycles``, the
+       bound per lookup
    * - DR-25
      - serious
      - The first plan's fallback for a slow bank-to-bank crossing was two more
@@ -307,6 +319,19 @@ sign-off run or the ordering model that covers the case.
        and no walk is busy, followed by an INVALIDATE of scope 0 if walks have
        run. No hardware change.
      - none needed, the testbench follows the rule
+   * - DR-28
+     - serious
+     - A1 of port 0 loses host bank 5 and sets the port's flag with its key.
+       At that edge, before A1's RETRY 1 is sampled, port 0 accepts A2 for the
+       same page. A2 is marked, wins and clears the flag. A1's replay is
+       unmarked and loses again to the flags of other ports, so the bound of 7
+       further losses fails, and a core that keeps up the pattern starves A1.
+     - Rule for the cores. A core keeps at most one lookup per key
+       outstanding, counting a retried lookup not yet replayed, which a core
+       that merges its misses to one page meets. The interface specification
+       gives the rule with the bound. No hardware change.
+     - ``ptw_cycles``, the bound per lookup with two keys per port. review,
+       the retry-flag cases
 
 Checked and found sound in the same reviews: the port, descriptor and request
 bit budgets, the reversible set-index fold, the parity of fixed responses and

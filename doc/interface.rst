@@ -405,9 +405,29 @@ port's queue whose lookup maps to that bank (requesters 0 to 7 by port number)
 and the maintenance unit (requester 8). The winner is the first requester at or
 after the bank's pointer, and the pointer then moves to the requester after the
 winner. Pointers are 0 after reset. A port's queue is served in order, so only
-its head competes. When maintenance wins a bank at admission edge *a* for a
-read-modify-write, the bank's admission at edge *a* + 4 is reserved for the
-write and admits no one, and the pointer stays.
+its head competes.
+
+When maintenance wins a bank at admission edge *a* for an INSTALL or an
+INVALIDATE, it reads the set, and later admissions of that bank are reserved for
+the rewrite. A reserved admission admits no one, and the pointer stays.
+
+- INSTALL reserves the admission at *a* + 4 for the write of the row that holds
+  the way.
+- INVALIDATE changes the rows that hold a matching descriptor. The rows that
+  become all zero are written together at the first reserved admission. The
+  macros of a bank share one write-data bus, so each row that keeps a
+  descriptor is written at a reserved admission of its own, after the zero
+  rows. The writes take consecutive admissions from *a* + 4.
+- One read serves the zero rows and one kept row. If a second row keeps a
+  descriptor, the admission after that row's write is reserved for a new read
+  of the set. The admission after the new read is open, and the rows left are
+  rewritten from the new read as from the first, from four edges after it.
+- An INVALIDATE that finds no matching descriptor in the set reserves nothing.
+
+While its rewrite is in progress, maintenance does not compete at that bank. It
+competes again at the earliest at the second admission after the last reserved
+one, or at *a* + 6 when nothing was reserved. The init clear needs no read, so it
+reserves nothing and clears one set per guest slot.
 
 Fixed responses of one port come in request order. They are sampled at edges of
 the accept parity, and walk completions at edges of the other parity, so a fixed
@@ -499,12 +519,13 @@ check on the stored data.
 Host-bank conflicts and retry flags
 -----------------------------------
 
-In each host slot every host bank takes at most one lookup. Each lookup in a slot
-belongs to a different port, and the arbiter chooses among the lookups aimed at
-its bank as follows.
+In each host slot every host bank takes at most one lookup. A lookup admitted at
+edge *a* meets host arbitration at edge *a* + 5. Each lookup in a slot belongs to
+a different port, and the arbiter chooses among the lookups aimed at its bank as
+follows.
 
-- A lookup is a priority lookup if it was marked at admission and its port's
-  retry flag is still held with the lookup's key.
+- A lookup is a priority lookup if it is marked and its port's retry flag is
+  held after edge *a* + 3.
 - If there are priority lookups, the one whose port's flag is oldest wins. Flags
   set at the same edge count as older for the lower port number.
 - Otherwise the winner is the first port at or after the bank's round-robin
@@ -513,20 +534,38 @@ its bank as follows.
 - Every other lookup aimed at the bank loses and gets RETRY 1.
 
 Each port has one retry flag, free or held with a key (``gvpn``, ``asid``,
-``vmid``) and an age.
+``vmid``) and an age. The edges below belong to the lookup concerned, accepted
+at *n* and admitted at *a*.
 
-- When a lookup loses and its port's flag is free, the flag is set with that
-  lookup's key. When the flag is already held, nothing changes, and a loser with
-  another key gets a plain retry.
-- A lookup admitted while its port's flag is held with the lookup's key is
-  marked.
-- The flag is cleared when a priority lookup of the port wins host arbitration,
-  or when a marked lookup ends at the guest stage with a guest miss or a guest
-  fault. A marked lookup that loses keeps the flag and its age.
+- When a lookup loses, the flag is set with its key at edge *a* + 10 if it is
+  free after edge *a* + 9. Otherwise nothing changes, and the lookup gets a
+  plain retry. The core samples the RETRY 1 at *a* + 12, so a replay always
+  finds its flag set.
+- A lookup is marked if its port's flag, as it stands after edge *n*, is held
+  with the lookup's key. The mark is taken as the lookup enters its admission
+  queue and does not change while it waits there.
+- The flag is cleared at edge *a* + 6 when a priority lookup of the port wins
+  host arbitration, or ends at the guest stage with a guest miss or a guest
+  fault. A priority lookup that loses keeps the flag and its age.
+- Under the rule for the core below, the flag held after edge *a* + 3 is the
+  setting from which the lookup was marked. For a core that breaks the rule, a
+  lookup marked from an earlier setting may or may not be a priority lookup.
 
-The core must replay every retried lookup with the same key. A replayed lookup
-whose flag is held loses at most 7 more times, since each loss goes to an older
-flag that is then cleared and later flags are younger.
+The core must replay every retried lookup with the same key, and it keeps at
+most one lookup per key outstanding on its port. A lookup counts as outstanding
+from its acceptance until its fixed response, and a retried lookup counts until
+its replay is accepted. A core that merges its misses to one page meets this
+rule.
+
+Under this rule, a replay that holds its port's flag loses host arbitration at
+most 7 more times, since each loss goes to an older flag that is then cleared,
+and later flags are younger. Without the rule the bound fails. With two lookups
+of one key outstanding, the second is marked, wins and clears the flag, and the
+replay of the first is unmarked and can lose without end.
+
+A retried lookup that got a plain retry has no bound of its own. When the flag
+holder wins, the flag goes to the port's next loser, which can be a newer lookup
+with a third key, so the wait of the others depends on the core's own traffic.
 
 Walk slots and walk completions
 -------------------------------
@@ -660,6 +699,12 @@ initialization. The L2 grants credits only while it sees ``rd_link_up`` high, as
 pulses on ``rd_req_credit``. When it falls, the L2 forgets its grants and drops
 the responses to reads outstanding. The L2 keeps at most 15 credits granted and
 not yet used.
+
+Once the L2 has granted the first credit after ``rd_link_up`` rises, it must not
+send a beat of a read made before ``rd_link_up`` fell. The walker drops such
+beats only up to its first credit. After that a beat carries nothing that tells
+it from a beat of a new read in the same slot, and the walk would take its
+data.
 
 ``rd_req_valid`` is high for one cycle per read, at most one read per cycle, and
 a read sampled at edge *k* uses a credit sampled at an earlier edge. Each read
@@ -888,7 +933,9 @@ The completion rule has three steps.
    admission.
 3. The response is sent once all those lookups have had their fixed responses,
    and every walk that was busy at the end of the clear phase or was started by
-   one of those lookups has completed.
+   one of those lookups has completed and passed its walk completion to the
+   port. A walk completion therefore reaches its port no later than the
+   response.
 
 At the ports this gives the following, with *e*\ :sub:`0` the edge at which the
 command's beat is accepted and *r* the first edge at which its response is
@@ -1186,11 +1233,16 @@ Where requests meet
        cycles) per lost round, and its fixed response comes 2 cycles later per
        round.
    * - lookup and maintenance on one bank
-     - Maintenance is requester 8 of the same round robin. A read-modify-write
-       also reserves the bank's guest slot 4 edges later for its write.
+     - Maintenance is requester 8 of the same round robin. An INSTALL or
+       INVALIDATE then reserves the bank's later admissions for its writes and
+       any new read, as in Fixed latency.
    * - two lookups on one host bank in one slot
      - Host arbitration picks one. The others get RETRY 1 and may set their
        ports' retry flags.
+   * - two lookups of one key on one port
+     - Not allowed while the first is outstanding or retried and not yet
+       replayed (Host-bank conflicts and retry flags). The retry bound does not
+       hold for a core that does it.
    * - miss with a busy walk slot
      - RETRY 2. At the edge right after the slot's walk completion the slot may
        count as busy or free.
@@ -1215,6 +1267,9 @@ Where requests meet
    * - read beat and core reset
      - Beats sampled during the reset are ignored. Beats after it and before
        the first credit are dropped and counted.
+   * - read beat of the old link after the first credit
+     - Not allowed. The L2 sends no beat of a read made before ``rd_link_up``
+       fell once it has granted the first credit of the new link.
    * - credit and core reset
      - Credits sampled during the reset or while ``rd_link_up`` is low are
        ignored. The L2 forgets them when it sees ``rd_link_up`` fall.

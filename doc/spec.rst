@@ -231,6 +231,18 @@ It sets the bit at the claim and clears it when it passes the slot's walk
 completion to the port. Walk completions use the other parity of the port
 response register, so they never meet a fixed response.
 
+The retry flags sit with the host arbiters. A flag is set at the response
+crossbar (*n* + 12) from the key of the lost lookup, which its guest result lane
+carries there, and it is released at *n* + 8 when its marked lookup wins host
+arbitration or ends at the guest stage. A lookup is marked as it enters its
+admission queue. Its priority and the age order of the guest results are
+registered one edge ahead of host arbitration, from the flags as they stand
+two edges before it, so a flag change is seen one slot late. Each flag also
+keeps a sequence bit that toggles at every setting, and a mark carries the bit it
+was taken with, so that a stale mark cannot take over a newer setting of the
+same key. With one lookup per key outstanding, which the interface specification
+requires of the cores, neither case arises.
+
 The request path has a spare stage before the guest read. A port register at the
 end of the north edge is about 260 um from the admission arbiters in the middle
 of the central channel, and a registered ready needs the credit back within one
@@ -295,46 +307,203 @@ both beats have come, so a late beat of an old read can never be taken as data
 for the slot's next read. Beats that match no outstanding read are dropped and
 counted.
 
-Maintenance commands are handled one at a time. INSTALL and INVALIDATE change
-macro rows by read-modify-write, because the macros have no write mask. The
-sequencer is the ninth requester of each bank's admission round robin, without
-priority. When it wins a guest slot for a read, the bank's guest slot two slots
-later is reserved for the write. Lookups never wait for maintenance beyond lost
-admission rounds.
+Maintenance commands are handled one at a time. The sequencer turns each command
+into bank operations of one set each, and it is the ninth requester of each
+bank's admission round robin, without priority. INSTALL and INVALIDATE change
+macro rows by read-modify-write, because the macros have no write mask. When an
+operation wins a guest slot for its read, the bank reserves the guest slots that
+the rewrite needs, from two slots later on. An install writes one row. An
+invalidation writes the rows that become all zero together, but each row that
+keeps one of its two descriptors needs a write of its own, because the macros of
+a bank share one write-data bus. The bank holds one kept descriptor at a time, so
+a second kept row costs one more read of the set. The reservation is given
+exactly in the interface specification, section Fixed latency. Lookups never
+wait for maintenance beyond lost admission rounds.
+
+The walk unit holds ``mnt_op_valid[b]`` high with the operation until the bank
+reports it done by a one-cycle pulse on ``mnt_op_done[b]``. The request crossbar
+admits an operation once. It sets a taken bit for the bank at admission and
+clears it on the pulse, and the walk unit lowers ``mnt_op_valid[b]`` or presents
+the next operation at the edge that samples the same pulse. The pulse marks the
+last write of the rewrite and never comes before that write has left admission.
+A CLEAR needs no read and is done once admitted, so init clears one set per
+guest slot in every bank at once.
 
 An INVALIDATE sweeps the matching sets and clears the whole walk cache. During
-this clear phase, walk-cache fills are discarded and every busy walk is marked
-no-fill, because it may hold a table entry read before the invalidation. At the
+this clear phase, walk-cache fills are discarded and every walk busy at any
+moment of it is marked no-fill, because it may hold a table entry read before the
+invalidation or one taken from an old walk-cache entry. At the
 end of the clear phase the walk unit records, per port, the lookups accepted and
 not yet answered. It sends the response once these have had their fixed responses
 and every walk busy at the end of the clear, or started by one of them, has
 completed. The walk unit keeps these counts from each port's accept and
 fixed-response pulses. In practice it waits for all slots busy at the moment the
-counts reach zero, which covers both.
+counts reach zero, which covers both, and for the response crossbar to take each
+of their completions (``walk_done_ready``), so that a completion reaches its port
+no later than the maintenance response.
 
 Init clears every range macro row and every walk-cache entry after each core
 reset, since the macros keep their contents through a reset and start random at
 power-up. The range macros take 64 writes, one per guest slot in all banks at
 once (128 cycles), and the walk cache 256 writes in parallel (256 cycles). Lookup
-and maintenance ready stay low until init is done.
+and maintenance ready stay low until init is done. The walk-cache clear sets the
+length. In RTL simulation of the lookup datapath with the walk unit, ready rises
+261 cycles after the reset ends, within the 300 cycles that the interface
+specification allows.
 
-Ordering model
---------------
+Protocol models
+===============
 
-The ordering of lookups, walks, walk-cache fills, credits, resets and
-invalidations is a protocol of this block, so it is model-checked in Murphi
-ahead of the walk and maintenance RTL. There is a model of the messages, in which
-a message that a state does not expect is an error, and a cycle model of the
-bank slots and walk slots with all their tables and only the stalls and bypasses
-stated here. Both run at two ports, two banks, one set of two ways and two
-walk-cache sets, the smallest size at which requests collide and a clear can
-interleave with a fill. Besides ownership, data, order and deadlock, they check
-that no walk-cache entry older than a completed invalidation survives it, and
-that a lookup retried for host conflicts wins within a bounded number of tries.
+The ordering of lookups, walks, walk-cache fills, read credits, resets and
+invalidations is a protocol of this block, so we model-checked it in Murphi
+before the walk and maintenance RTL was written. There are two models, each at
+the smallest size at which requests collide.
 
-The model runs give their results, state counts and what each model leaves out
-in the run records. Each counterexample becomes a directed case of the review
-bench run.
+- ``ptw_messages`` follows the messages between the ports, the response
+  crossbar, the walk unit, the walk cache, the L2 and the maintenance
+  sequencer, and a message that a state does not expect is an error. In every
+  state it checks walk-slot ownership (a walk context is busy exactly when the
+  response crossbar holds its slot), that walker and L2 agree on credits, and
+  that no walk-cache entry, walk or lookup older than a completed invalidation
+  survives it. At each invalidation response it checks that no lookup accepted
+  before the clear ended, and no walk of one, is still in flight. For deadlock,
+  a rule can stop new work at any moment. From then on no step can repeat
+  without progress, so every state without a successor that is not quiescent is
+  reported.
+- ``ptw_cycles`` follows the bank slots and walk slots edge by edge, with the
+  admission queues, round robins, reserved write slots, retry flags and their
+  ages, and only the stalls of this specification. It checks that no bank is
+  accessed twice at one edge, that every accepted lookup gets exactly one fixed
+  response, in request order and at the fixed distance from its admission, and
+  that one source loads a port's response register per edge. It also checks the
+  waits. A queue head loses at most three guest slots (to the other port, to
+  maintenance and to a reserved write), maintenance waits at most three, and
+  after its first loss a retried lookup loses at most once more, and at most
+  once (ports minus one) while it holds its port's flag.
+
+``make model`` generates both models with rumur, compiles them with ``-O2
+-mcx16`` and runs them on four threads, each within five minutes. It then runs
+every fault variant and checks that it fails with its own message. A variant
+sets one decision constant of a model to false, which brings back the fault
+that the decision removed. The models run outside CI.
+
+.. list-table:: Model runs (four threads, shared machine)
+   :header-rows: 1
+   :widths: 16 52 16 16
+
+   * - model
+     - size
+     - states
+     - time (s)
+   * - ``ptw_messages``
+     - 2 ports and walk slots, 1 range set of 2 ways, 2 walk-cache sets, 1
+       lookup in flight per port, 2 read credits, a core reset at any time
+     - 18,189,700
+     - 163 and 179
+   * - ``ptw_cycles``
+     - 2 ports, 2 banks, 2 keys per port, admission queues of 2, maintenance in
+       every bank's round robin
+     - 1,095,746
+     - 42 and 43
+
+A whole ``make model`` run, both models and all variants, takes about six
+minutes. The states explored before a variant fails vary from run to run with
+the thread timing, so the table gives the range seen in two runs.
+
+.. list-table:: Fault variants
+   :header-rows: 1
+   :widths: 26 30 22 22
+
+   * - variant (model)
+     - fault brought back
+     - message
+     - states to the failure
+   * - ``DISCARD_FILLS_IN_CLEAR`` (messages)
+     - fills allowed during the clear, no-fill marking only at its end
+     - no stale walk-cache entry outlives its invalidation
+     - 1.58 to 1.64 million
+   * - ``COUNT_AT_CLEAR_END`` (messages)
+     - outstanding lookups counted when the invalidation is accepted
+     - invalidation completed before an earlier lookup responded
+     - 14,000 to 20,000
+   * - ``SNAPSHOT_WALKS_AT_ZERO`` (messages)
+     - busy walk slots recorded at the end of the clear
+     - invalidation completed before an earlier walk
+     - 5,000 to 46,000
+   * - ``HOLD_READ_FOR_BOTH_BEATS`` (messages)
+     - read freed when its wanted beat, or an error beat, arrives
+     - walk took a beat of an older read
+     - 119,000 to 138,000
+   * - ``FLAG_HOLDS_KEY`` (cycles)
+     - retry flag without the key, taken by the port's next lookup
+     - a retried lookup lost too often
+     - 1.40 to 1.69 million
+   * - ``RESERVE_WRITE_SLOT`` (cycles)
+     - no reserved write slot for the read-modify-write
+     - bank accessed twice on one edge
+     - 423 to 775
+
+Each counterexample is a directed case of the testbench. The review run has a
+walk whose walk-cache fill is held back into the clear, lookups accepted at a
+range of offsets around an invalidation of their range, and the retry-flag
+patterns. The errors run has an error on beat 0 with beat 1 held back, and the
+maint run installs into a guest bank that every port loads. The reset_core run
+covers a core reset with reads outstanding and a beat before the first credit.
+
+What the models leave out:
+
+- ``ptw_messages`` lets one table read stand for a walk, and a walk-cache hit
+  ends the walk. The two walk-cache pairs are one cache. The range side is one
+  set that an invalidation clears in one step, and the sweep over banks and sets
+  is left to ``ptw_cycles``. Sets are cleared in any order, which covers the
+  ascending order of the RTL.
+- ``ptw_cycles`` removes the plain delay stages, and every event keeps its edge
+  parity. Admission is followed by the guest read 2 edges later, arbitration at
+  3, the host read at 5, the claim at 6 and the response register at 7, where
+  the pipeline uses 2, 5, 7, 10 and 11. The second core keeps one lookup
+  outstanding, starts no walk and is not followed after a retry. The core
+  chooses each request's outcome (ends at the guest stage, at the host stage,
+  or at the host stage with a walk), which stands for the range contents. A
+  maintenance operation is one set on one bank or on both, with one reserved
+  write. The extra writes and the second read of an invalidation that keeps
+  descriptors in two rows of a set are not modelled. They only lengthen the
+  reservation, and the RTL asserts that no lookup is admitted into a reserved
+  slot.
+- Neither model covers the data path, the indexing of the walk-cache pairs, or
+  more than two keys per port.
+
+The models settled these points. Those seen at the ports are rules of the
+interface specification.
+
+- Walk-cache fills are discarded from the start of the clear to its end, and
+  every walk busy at any moment of the clear is no-fill. Marking at the end is
+  too late, because a walk that read an old entry fills a set that the clear has
+  passed.
+- The outstanding lookups of each port are counted when the clear ends. A
+  lookup accepted between the command and that point can read the old range
+  before its set is cleared.
+- The walk slots to wait for are taken when those counts reach zero. A lookup
+  counted at the clear's end can start its walk after that point, and the walk
+  carries the old range's result.
+- A read stays outstanding until both beats have arrived, and its slot sends no
+  other read before that.
+- The retry flag holds the lost lookup's key, and only a lookup with that key
+  is marked. A flag of the port alone is taken by the port's next lookup.
+- A core keeps at most one lookup per key outstanding, counting a retried
+  lookup not yet replayed. With two, the second is marked and clears the flag,
+  and the replay of the first can lose without bound.
+- The request crossbar admits a bank operation once, and both sides act on the
+  same done pulse (Walks and maintenance).
+- The L2 sends no beat of a read from the old link once it has granted the first
+  credit of the new one. The models rely on it, and the walker still drops
+  beats that come before its first credit.
+- The invalidation response waits until the response crossbar has taken each
+  awaited walk completion.
+
+One point is not settled. With more than two keys per port, a lookup that got a
+plain retry, because its port's flag held another key, can find the flag taken
+by a newer loser of its own port when the holder wins. The bound holds for the
+flag holder. For the others it depends on the core's own traffic.
 
 Clocks and resets
 =================

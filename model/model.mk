@@ -2,7 +2,7 @@
 # make model checks both models, then checks that each fault variant fails
 # with its own message. A variant turns one decision constant to false.
 RUMUR ?= rumur
-MODEL_BUILD := build/model
+MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 4
 MODEL_CFLAGS := -O2 -mcx16
 MODEL_SECONDS := 300
@@ -23,9 +23,6 @@ MODEL_EXPECT.HOLD_READ_FOR_BOTH_BEATS := walk took a beat of an older read
 MODEL_EXPECT.FLAG_HOLDS_KEY := a retried lookup lost too often
 MODEL_EXPECT.RESERVE_WRITE_SLOT := bank accessed twice on one edge
 
-model_file = $(word 1,$(subst ., ,$(1)))
-model_constant = $(word 2,$(subst ., ,$(1)))
-
 .PHONY: model
 model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.pass) $(MODEL_FAULTS:%=$(MODEL_BUILD)/fault.%.pass)
 
@@ -38,13 +35,18 @@ $(MODEL_BUILD)/%.pass: model/%.m
 	grep -A2 "State Space Explored" $(MODEL_BUILD)/$*.log
 	touch $@
 
-.SECONDEXPANSION:
-$(MODEL_BUILD)/fault.%.pass: model/$$(call model_file,$$*).m
+# FAULT VARIANTS
+# $(1) is model.CONSTANT
+define model_fault
+$(MODEL_BUILD)/fault.$(1).pass: model/$(word 1,$(subst ., ,$(1))).m
 	mkdir -p $(MODEL_BUILD)
-	sed 's/^  $(call model_constant,$*): true;/  $(call model_constant,$*): false;/' $< > $(MODEL_BUILD)/fault.$*.m
-	grep -q '^  $(call model_constant,$*): false;' $(MODEL_BUILD)/fault.$*.m
-	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuck --output $(MODEL_BUILD)/fault.$*.c $(MODEL_BUILD)/fault.$*.m
-	$(CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/fault.$* $(MODEL_BUILD)/fault.$*.c -lpthread
-	! timeout $(MODEL_SECONDS) $(MODEL_BUILD)/fault.$* > $(MODEL_BUILD)/fault.$*.log
-	grep -q "$(MODEL_EXPECT.$(call model_constant,$*))" $(MODEL_BUILD)/fault.$*.log
-	touch $@
+	sed 's/^  $(word 2,$(subst ., ,$(1))): true;/  $(word 2,$(subst ., ,$(1))): false;/' $$< > $(MODEL_BUILD)/fault.$(1).m
+	grep -q '^  $(word 2,$(subst ., ,$(1))): false;' $(MODEL_BUILD)/fault.$(1).m
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuck --output $(MODEL_BUILD)/fault.$(1).c $(MODEL_BUILD)/fault.$(1).m
+	$(CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/fault.$(1) $(MODEL_BUILD)/fault.$(1).c -lpthread
+	! timeout $(MODEL_SECONDS) $(MODEL_BUILD)/fault.$(1) > $(MODEL_BUILD)/fault.$(1).log
+	grep -q "$(MODEL_EXPECT.$(word 2,$(subst ., ,$(1))))" $(MODEL_BUILD)/fault.$(1).log
+	touch $$@
+endef
+
+$(foreach fault,$(MODEL_FAULTS),$(eval $(call model_fault,$(fault))))
