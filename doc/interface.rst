@@ -528,9 +528,10 @@ follows.
   held after edge *a* + 3.
 - If there are priority lookups, the one whose port's flag is oldest wins. Flags
   set at the same edge count as older for the lower port number.
-- Otherwise the winner is the first port at or after the bank's round-robin
-  pointer. The pointer moves to the port after the winner whenever the bank has
-  a winner. Pointers are 0 after reset.
+- Otherwise the winner is the lookup from the first guest bank at or after the
+  host bank's round-robin pointer. The pointer moves to the guest bank after
+  the winner when the winner was chosen by the round robin, and stays where it
+  is when a priority lookup won. Pointers are 0 after reset.
 - Every other lookup aimed at the bank loses and gets RETRY 1.
 
 Each port has one retry flag, free or held with a key (``gvpn``, ``asid``,
