@@ -1,0 +1,22 @@
+# SYNTHESIS
+SYNTH_EFFORT ?= medium
+SYNTH = SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SETTINGS=flow/settings/setup.tcl \
+        SYNTH_SDC=$(SDC_FUNC) SYNTH_FILES="$(RTL_FILES)" SYNTH_EFFORT=$(SYNTH_EFFORT) THREADS=$(THREADS) \
+        gatesyn tools/synth.tcl
+SYNTH_TOOL_FILES = tools/synth.tcl
+
+# PLACE AND ROUTE
+PNR_ENV = FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(SDC_FUNC) \
+          FLOW_HOOKS=tools/hooks THREADS=$(THREADS)
+PNR = $(PNR_ENV) laypnr -threads $(THREADS) -no_splash -exit
+PNR_TOOL_FILES = $(wildcard tools/hooks/*.tcl)
+
+# OPEN TOOLS
+OPENROAD = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
+KLAYOUT = klayout -zz
+
+# EQUIVALENCE
+REFERENCE = gatesyn ref --top $(TOP) $(foreach lib,$(REFERENCE_LIBS),--lib $(lib)) \
+            --remove-port scan_out -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES)
+EQUIV = eqcheck --config
+EQUIV_JOB = tools/eqcheck.yaml
