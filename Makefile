@@ -1,0 +1,128 @@
+TOP := ptw
+BUILD := build/flow
+THREADS ?= 8
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+RTL_PACKAGES = $(sort $(wildcard rtl/*/*_pkg.sv))
+RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*/*.sv))) rtl/$(TOP).sv
+SDC_FUNC := constraints/ptw_func.sdc
+SDC_SHIFT := constraints/ptw_shift.sdc
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+EQUIV_DIR = $(realpath build)/flow/equivalence
+KIT_LIBS = $(shell tclsh scripts/kit_files.tcl slow_libs macro_libs)
+REFERENCE_LIBS = $(KIT_LIBS)
+
+include tools/tools.mk
+
+FLOW_COMMON = flow/setup.tcl flow/settings/setup.tcl $(SDC_FUNC) $(PNR_TOOL_FILES)
+FLOORPLAN_FILES = $(FLOW_COMMON) flow/floorplan.tcl flow/settings/floorplan.tcl flow/tracks.tcl flow/pdn.tcl \
+                  flow/pins.tcl flow/scan.tcl
+PLACE_FILES = $(FLOW_COMMON) flow/place.tcl flow/settings/place.tcl flow/scan.tcl
+CTS_FILES = $(FLOW_COMMON) flow/cts.tcl flow/settings/cts.tcl flow/eco.tcl
+ROUTE_FILES = $(FLOW_COMMON) flow/route.tcl flow/settings/route.tcl flow/eco.tcl
+FINAL_FILES = $(FLOW_COMMON) flow/final.tcl flow/settings/route.tcl scripts/layout_image.tcl
+
+.PHONY: all synth floorplan place cts route final check-floorplan check-floorplan-bad early equivalence clean FORCE
+all: place
+
+# CONTENT STAMPS
+# A stage runs again only when the content of its inputs or its command
+# changes. The stamp is rewritten only then, so its date moves only then.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+$(BUILD)/synth.stamp: $(RTL_FILES) FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) flow/settings/setup.tcl $(SYNTH_TOOL_FILES),$(SYNTH))
+
+$(BUILD)/floorplan.stamp: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(FLOORPLAN_FILES),$(PNR))
+
+$(BUILD)/place.stamp: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(BUILD)/2_floorplan.odb $(PLACE_FILES),$(PNR))
+
+$(BUILD)/cts.stamp: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$(BUILD)/3_place.odb $(CTS_FILES),$(PNR))
+
+$(BUILD)/route.stamp: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_cts.odb $(ROUTE_FILES),$(PNR))
+
+$(BUILD)/final.stamp: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$(BUILD)/5_route.odb $(FINAL_FILES),$(PNR))
+
+# STAGES
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(BUILD)/synth.stamp
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@tail -3 $(SYNTH_DIR)/results.txt
+
+floorplan: $(BUILD)/2_floorplan.odb
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
+	$(PNR) flow/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1 || { tail -20 $(BUILD)/2_floorplan.log; exit 1; }
+	@grep '^Floorplan:' $(BUILD)/2_floorplan.log
+
+place: $(BUILD)/3_place.odb
+$(BUILD)/3_place.odb: $(BUILD)/place.stamp
+	$(PNR) flow/place.tcl > $(BUILD)/3_place.log 2>&1 || { tail -20 $(BUILD)/3_place.log; exit 1; }
+	@head -4 $(BUILD)/3_place.rpt
+
+cts: $(BUILD)/4_cts.odb
+$(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
+	$(PNR) flow/cts.tcl > $(BUILD)/4_cts.log 2>&1 || { tail -20 $(BUILD)/4_cts.log; exit 1; }
+	@head -4 $(BUILD)/4_cts.rpt
+
+route: $(BUILD)/5_route.odb
+$(BUILD)/5_route.odb: $(BUILD)/route.stamp
+	$(PNR) flow/route.tcl > $(BUILD)/5_route.log 2>&1 || { tail -20 $(BUILD)/5_route.log; exit 1; }
+	@head -4 $(BUILD)/5_route.rpt
+
+final: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(BUILD)/final.stamp
+	$(PNR) flow/final.tcl > $(BUILD)/6_final.log 2>&1 || { tail -20 $(BUILD)/6_final.log; exit 1; }
+	$(KLAYOUT) -r scripts/merge_gds.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ > $(BUILD)/6_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/6_gds.log; exit 1; }
+	IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$(BUILD)/layout.png IMAGE_LAYERS="M4 M5 M6 M7" IMAGE_WIDTH=1400 \
+	  $(OPENROAD) scripts/layout_image.tcl \
+	  > $(BUILD)/6_image.log 2>&1 || { tail -20 $(BUILD)/6_image.log; exit 1; }
+
+# CHECKS
+LAST_DEF = $(lastword $(wildcard $(BUILD)/3_place.def $(BUILD)/4_cts.def $(BUILD)/5_route.def $(BUILD)/6_final.def))
+
+CHECK_STAGE ?= 3_place
+check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
+	CHECK_DEF=$(BUILD)/$(CHECK_STAGE).def $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-bad: $(BUILD)/3_place.odb
+	@mkdir -p $(BUILD)/bad
+	CASE_DEF=$(BUILD)/3_place.def CASE_OUT=$(BUILD)/bad/3_place.def $(OPENROAD) tests/cases/floorplan_bad/make_case.tcl \
+	  > $(BUILD)/bad/make_case.log 2>&1
+	@if CHECK_DEF=$(BUILD)/bad/3_place.def \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/bad/check.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else grep FAIL $(BUILD)/bad/check.log; echo "check_floorplan failed the bad floorplan, as it must"; fi
+
+early: $(BUILD)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
+
+equivalence: $(LAST_DEF)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
+	$(REFERENCE) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	NETLIST_DEF=$(LAST_DEF) NETLIST_OUT=$(EQUIV_DIR)/inputs/netlist.v $(OPENROAD) scripts/functional_netlist.tcl \
+	  > $(EQUIV_DIR)/netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	{ cat $(EQUIV_JOB); echo 'liberty_files:'; for lib in $(KIT_LIBS); do echo "  - '$$lib'"; done; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV) job.yaml
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

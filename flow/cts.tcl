@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir settings place.tcl]
+source [file join $flow_dir settings cts.tcl]
+source [file join $flow_dir eco.tcl]
+
+load_design 3_place
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+run_hook before_cts
+
+# MACRO CLOCK PINS
+# The tree would put the memories on a trunk of their own, clocked well
+# before their registers, so their clock pins join the register tree later.
+set macro_clocks [detach_macro_clocks]
+
+# CLOCK TREE
+set cts_tool_args {}
+run_hook cts_args
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$cts_tool_args
+attach_macro_clocks $macro_clocks $macro_clock_levels
+
+# TIMING AFTER THE TREE
+# Port budgets count from the registers' mean clock arrival, so the
+# constraints are read again once the tree stands.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+run_hook after_cts
+report_stage 4_cts
+report_clock_skew >> [file join $build_dir 4_cts.rpt]
+save_stage 4_cts

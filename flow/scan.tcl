@@ -1,0 +1,144 @@
+# SWAP
+# Every register becomes its scan twin. Scan enable goes to every SE now,
+# and the chains are stitched once the registers have places.
+proc swap_scan_flops {} {
+  set db [ord::get_db]
+  set enable [scan_port_net scan_en]
+  set swapped 0
+  foreach inst [[block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $::scan_swap $name]} continue
+    set scan [odb::dbInst_create [block] [$db findMaster [dict get $::scan_swap $name]] "[$inst getName]_scan"]
+    foreach pin {CLK D QN} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL" && $net ne ""} { [$scan findITerm $pin] connect $net }
+    }
+    [$scan findITerm SE] connect $enable
+    set original [$inst getName]
+    odb::dbInst_destroy $inst
+    $scan rename $original
+    incr swapped
+  }
+  global_connect
+  puts "Scan: $swapped registers swapped"
+}
+
+proc scan_port_net {name} {
+  set bterm [[block] findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || $net eq ""} {
+    set net [odb::dbNet_create [block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# CLOCK OF A REGISTER
+# Follows the clock pin back through gates and buffers to its port.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; break }
+    }
+    if {$driver eq ""} { return "" }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A}} { set input $iterm; break }
+    }
+    if {$input eq ""} { return "" }
+    set net [$input getNet]
+  }
+}
+
+# STITCH
+proc stitch_scan_chains {chains ring_chain band sync_pattern report} {
+  set core {}
+  set ring {}
+  foreach inst [[block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set entry [list [expr {int($y / [to_dbu $band])}] $x $y $inst]
+    if {[clock_port $inst] eq "ring_clk"} { lappend ring $entry } else { lappend core $entry }
+  }
+
+  set ordered {}
+  foreach entry [lsort -integer -index 0 $core] { dict lappend rows [lindex $entry 0] $entry }
+  dict for {row entries} $rows {
+    set order [expr {$row % 2 ? "-decreasing" : "-increasing"}]
+    foreach entry [lsort -integer $order -index 1 $entries] { lappend ordered [lindex $entry 3] }
+  }
+  set ring_ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $ring]] { lindex $entry 3 }]
+
+  set groups {}
+  set core_chains [expr {$chains - 1}]
+  set total [llength $ordered]
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set from [expr {$chain * $total / $core_chains}]
+    set to [expr {($chain + 1) * $total / $core_chains - 1}]
+    lappend groups [lrange $ordered $from $to]
+  }
+  lappend groups $ring_ordered
+
+  set out [open $report w]
+  set chain 0
+  foreach members $groups {
+    set members [end_off_synchronizer $members $sync_pattern]
+    set previous [scan_port_net "scan_in\[$chain\]"]
+    foreach inst $members {
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $inst]
+      puts $out "$chain [$inst getName]"
+    }
+    set port [[block] findBTerm "scan_out\[$chain\]"]
+    release_port $port
+    $port connect $previous
+    puts "Scan: chain $chain holds [llength $members] registers"
+    incr chain
+  }
+  close $out
+}
+
+# A chain must not end on a synchronizer's first stage, whose output may
+# feed only the second stage.
+proc end_off_synchronizer {members pattern} {
+  set last [expr {[llength $members] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![string match $pattern [[lindex $members $index] getName]]} break
+  }
+  if {$index < 0} { error "scan chain of synchronizer stages only" }
+  if {$index == $last} { return $members }
+  set keep [lindex $members $index]
+  return [concat [lreplace $members $index $index] [list $keep]]
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $net eq ""} {
+    set net [odb::dbNet_create [block] "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The port was tied low in the RTL; its tie cell goes.
+proc release_port {port} {
+  set net [$port getNet]
+  $port disconnect
+  if {$net eq "NULL" || $net eq ""} return
+  if {[llength [$net getBTerms]] > 0} return
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads > 0} return
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+  }
+  odb::dbNet_destroy $net
+}

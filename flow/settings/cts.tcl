@@ -1,0 +1,13 @@
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_max_skew 30
+set macro_clock_levels 0
+
+# REPAIR
+set setup_margin 0
+set hold_margin 4
+set hold_buffer_percent 30

@@ -1,0 +1,13 @@
+# GLOBAL ROUTE
+set route_signal_layers M2-M7
+set route_clock_layers M5-M6
+set layer_adjustment 0.10
+set congestion_iterations 50
+
+# DETAILED ROUTE
+set route_bottom_layer M2
+set route_top_layer M7
+set route_iterations 64
+
+# REPAIR
+set setup_margin 0
