@@ -1,0 +1,133 @@
+include = "signoff/ptw.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/ptw.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ptw_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ptw_shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan; the RTL has the ports with outputs tied low"
+
+# POWER
+[power]
+workload = "test=workload"
+
+# PORTS THAT THE LOCKED LIMITS LEAVE OPEN
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "lk*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "rd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "mnt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*rst_n"
+driver = "BUFx4_ASAP7_75t_L"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each into its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset inputs; in shift mode the synchronizers are scan flops like the rest"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_regs.u_node.request", "u_ring_regs.u_registers.acknowledge"]
+reason = "four-phase request and acknowledge of the register ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.rst_out", "u_ring_reset.rst_out"]
+reason = "each domain's in-reset level, read by the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_regs.u_node.header_low", "u_ring_regs.u_node.write", "u_ring_regs.u_node.write_data"]
+reason = "held by the ring node while request is high, captured after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_regs.u_registers.response_data", "u_ring_regs.u_registers.response_unmapped"]
+reason = "held by the register block while acknowledge is high, captured after the synchronized acknowledge"
