@@ -8,7 +8,7 @@ timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Only faults that could be shown with a failing case are
 kept. DR-1 to DR-13 come from the first review of the plan, DR-14 to DR-19 from a
 second review of the revised plan, DR-20 to DR-27 were found while the
-specification was written, and DR-28 came from the protocol models. The fixes are part of the Ratnapura-PTW specification
+specification was written, DR-28 came from the protocol models, and DR-29 from the first synthesis. The fixes are part of the Ratnapura-PTW specification
 and the interface specification. A later change to the architecture gets the
 same review.
 
@@ -332,6 +332,20 @@ variant named beside a model is one that brings the fault back and must fail.
        gives the rule with the bound. No hardware change.
      - ``ptw_cycles``, the bound per lookup with two keys per port. review,
        the retry-flag cases
+   * - DR-29
+     - serious
+     - Setting ``WAYS`` to the value whose first synthesis lies nearest 85,000
+       cells gives 4 (82,208 cells). The bank rows keep eight macro columns
+       and four channels, about 332 um wide, so the outline stays about
+       332 x 237 um and the cells fill about 25% of the area free of macros
+       and halos, against the 62% of the requirements. The central channel
+       grows to about 134 um and the longest crossbar leg to about 380 um
+       (estimates).
+     - ``WAYS`` stays at 8 (95,381 cells, 36 macros), where the same outline
+       holds the cells near 60% of the free area and the block still fits one
+       sign-off level. The cell count at each value tried is in the run
+       records.
+     - first synthesis record, placement utilization in the floorplan check
 
 Checked and found sound in the same reviews: the port, descriptor and request
 bit budgets, the reversible set-index fold, the parity of fixed responses and

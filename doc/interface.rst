@@ -29,8 +29,9 @@ Conventions
   bit. The access field of a request uses the same order.
 
 The block has one parameter, ``WAYS``, the number of ways per range bank. It is
-even, from 2 to 10, and planned at 8. Its final value is fixed when the design is
-frozen, after the first synthesis.
+even, from 2 to 10, and set to 8, so each bank holds ways 0 to 7 and INSTALL
+refuses ways 8 and above (status 5). How the value was chosen is given in the
+Ratnapura-PTW specification.
 
 Ports
 =====
@@ -438,7 +439,8 @@ Range descriptors and matching
 ------------------------------
 
 A descriptor has 128 bits. Way 2 *m* is held in bits 127:0 and way 2 *m* + 1 in
-bits 255:128 of row *set* of macro *m* of the bank.
+bits 255:128 of row *set* of macro *m* of the bank, for *m* from 0 to
+``WAYS``/2 - 1.
 
 .. list-table:: Range descriptor
    :header-rows: 1
@@ -990,13 +992,18 @@ Forwarding and answers
 ----------------------
 
 A frame for another node, or any frame with the response bit set, is forwarded
-unchanged one ``ring_clk`` cycle later. A beat sampled at ring edge *k* is driven
-on ``ring_out`` from edge *k* + 1.
+unchanged one ``ring_clk`` cycle later. A beat sampled by the block at ring edge
+*k* is driven on ``ring_out_valid`` and ``ring_out_data`` from edge *k* + 1. A
+ring master wired to both ends of the block that drives a beat on ``ring_in``
+after edge *E* therefore samples it forwarded on ``ring_out`` at edge *E* + 3.
+The block samples it at *E* + 1 and drives it after *E* + 2.
 
 A request frame (response clear) for node 8'h01 is taken off the ring and
 answered with a response frame, the same header with the response bit set and
-the status, followed by the read data for a read or the write data for a write.
-Every copy of the block answers to node 8'h01, so one ring holds one copy.
+the status, followed by a data beat. For a write the data beat echoes the
+request's write data, whatever the status. For a read it carries the register's
+value with status 0 and zero with status 1 or 2. Every copy of the block
+answers to node 8'h01, so one ring holds one copy.
 
 .. list-table:: Status
    :header-rows: 1

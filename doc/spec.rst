@@ -651,10 +651,10 @@ by macros and halos. Its size is derived in Sizes and margins.
   central channel. This splits every crossing into legs from the middle to a
   bank or a port (Sizes and margins).
 - The walk unit and its four walk-cache macros sit at the east end of the central
-  channel beside the read-link pins. The macros are turned to lie along the
-  channel (R90), because their 42 um height does not fit the
-  channel with its halos. They lie in a row along the channel's north side with
-  their pins facing south into the walk logic.
+  channel beside the read-link pins. They stand upright (R0 and MY, like the
+  bank macros) in the stretches of the channel between bank-channel mouths, so
+  that every bank channel keeps an open path into the central channel. The
+  central channel is therefore at least 44 um tall.
 - The maintenance sequencer, the ring node and the register block sit at the
   west end of the central channel beside their pins.
 - The lookup ports' registers line the north edge in a strip above the north bank
@@ -760,8 +760,8 @@ channel, and a row holds four banks abutting, with a 1 um halo at each end.
      - 332.0
      - 237.2
 
-The central channel holds the turned walk-cache macros (16.72 um plus halos) and
-the crossbar logic. The north strip needs about 2 um of rows for the port
+The central channel holds the walk-cache macros upright (42.0 um tall plus
+halos) and the crossbar logic. The north strip needs about 2 um of rows for the port
 registers (about 140 scan flops per port in a 41 um group), and we keep 4 um for
 buffering.
 
@@ -773,8 +773,12 @@ about 12,800 um2, which fills 56% of the free area, not 62%. The 62% needs about
 332 x 237 um. If the first synthesis gives less cell area, the outline stays at
 the bank-row size, and the lower starting utilization is recorded as a miss with
 its figure. The macro sizes, the 1.4:1 ratio and the two rows leave no smaller
-outline. The first synthesis gives the cell count and cell area in the run
-records.
+outline. At 8 ways the first synthesis gave 95,381 cells and about 13,400 um2
+of cell area, 58% of this free area before scan flops and repair, so the
+outline is the bank-row size. A sweep of ``WAYS`` found 4 nearest 85,000 cells
+(82,208), but the bank rows keep their width at any ``WAYS``, and at 4 ways the
+cells would fill only about 25% of the same free area (DR-29). ``WAYS`` stays
+at 8. The run records give the counts.
 
 Bank channel
 ------------

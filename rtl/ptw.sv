@@ -3,7 +3,7 @@ module ptw
   import ptw_pkg::*;
   import ptw_lookup_pkg::*;
 #(
-  parameter int WAYS = 4  // ways per bank, set at the first synthesis
+  parameter int WAYS = 8  // ways per bank
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -14,9 +14,15 @@ WAYS      cells     registers    area incl. macros    slack by the layout estima
 ========  ========  ===========  ===================  ===============================
 
 Two more ways per bank cost about 6,600 cells, mostly the way compares and
-the select in each bank, and about 830 registers. The plan's estimate of
-85,000 cells is nearest at ``WAYS`` = 4, so the block is built with 4 ways:
-two 64x256 macros per bank, 16 range macros and 4 walk-cache macros.
+the select in each bank, and about 830 registers. By cell count alone the
+plan's estimate of 85,000 is nearest at ``WAYS`` = 4. We keep 8, the plan's
+value, because the macro field fixes the outline. The banks keep two macro
+columns around their channel at any ``WAYS``, so a bank row is about 332 um
+wide, and at 1.4:1 the outline stays about 332 x 237 um. At 4 ways the cells
+would fill about 25% of the area free of macros and halos, against the 62% of
+the requirements; at 8 ways the floorplan run holds them at about 60% (see the
+run table). 95,381 cells also fit one sign-off level on this machine. The
+review table carries this as DR-29.
 
 The slowest path at every value is the macro read into the way compare
 (``g_bank[*].u_bank.g_macro[*].u_sram.u_macro/rd_out`` to
