@@ -126,3 +126,10 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# LANDING CHECKS AND MODELS
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+include model/model.mk

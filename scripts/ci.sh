@@ -1,0 +1,54 @@
+#!/bin/bash
+# Landing checks: function, the flow at full size as far as it goes, and the
+# checks on its placed database.
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+passed=0
+last_ok=1
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    last_ok=1
+    passed=$((passed + 1))
+    echo "== $name passed in $((SECONDS - start)) s"
+  else
+    last_ok=0
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# The flow stages depend on each other, so a failed stage stops the later ones.
+flow_ok=1
+flow_step() {
+  if [ $flow_ok -eq 1 ]; then
+    step "$@"
+    [ $last_ok -eq 1 ] || flow_ok=0
+  else
+    failed=$((failed + 1))
+    failures+=("$1 (not run: an earlier stage failed)")
+  fi
+}
+
+step function signoff run signoff/ptw.toml --only lock,design,bench --out build/signoff/ci-function -j 4
+
+flow_step synthesis make synth THREADS=$threads
+flow_step floorplan make floorplan THREADS=$threads
+flow_step placement make place THREADS=$threads
+flow_step floorplan-check make check-floorplan THREADS=$threads
+flow_step floorplan-check-bad-case make check-floorplan-bad THREADS=$threads
+flow_step early-signoff signoff run signoff/ptw.toml --early build/flow/3_place.def --out build/signoff/ci-early -j 4
+flow_step equivalence make equivalence THREADS=$threads
+
+for name in "${failures[@]}"; do echo "failed: $name"; done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
