@@ -19,6 +19,10 @@ REFERENCE_LIBS = $(KIT_LIBS)
 
 include tools/tools.mk
 
+# The thread count changes no result, so the stamps leave it out.
+STAMP_SYNTH = $(filter-out THREADS=%,$(SYNTH))
+STAMP_PNR = $(filter-out THREADS=% -threads $(THREADS),$(PNR))
+
 FLOW_COMMON = flow/setup.tcl flow/settings/setup.tcl $(SDC_FUNC) $(PNR_TOOL_FILES)
 FLOORPLAN_FILES = $(FLOW_COMMON) flow/floorplan.tcl flow/settings/floorplan.tcl flow/tracks.tcl flow/pdn.tcl \
                   flow/pins.tcl flow/scan.tcl
@@ -40,22 +44,22 @@ define stamp
 endef
 
 $(BUILD)/synth.stamp: $(RTL_FILES) FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FUNC) flow/settings/setup.tcl $(SYNTH_TOOL_FILES),$(SYNTH))
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) flow/settings/setup.tcl $(SYNTH_TOOL_FILES),$(STAMP_SYNTH))
 
 $(BUILD)/floorplan.stamp: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(FLOORPLAN_FILES),$(PNR))
+	$(call stamp,$(SYNTH_NETLIST) $(FLOORPLAN_FILES),$(STAMP_PNR))
 
 $(BUILD)/place.stamp: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(BUILD)/2_floorplan.odb $(PLACE_FILES),$(PNR))
+	$(call stamp,$(BUILD)/2_floorplan.odb $(PLACE_FILES),$(STAMP_PNR))
 
 $(BUILD)/cts.stamp: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.odb $(CTS_FILES),$(PNR))
+	$(call stamp,$(BUILD)/3_place.odb $(CTS_FILES),$(STAMP_PNR))
 
 $(BUILD)/route.stamp: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb $(ROUTE_FILES),$(PNR))
+	$(call stamp,$(BUILD)/4_cts.odb $(ROUTE_FILES),$(STAMP_PNR))
 
 $(BUILD)/final.stamp: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$(BUILD)/5_route.odb $(FINAL_FILES),$(PNR))
+	$(call stamp,$(BUILD)/5_route.odb $(FINAL_FILES),$(STAMP_PNR))
 
 # STAGES
 synth: $(SYNTH_NETLIST)

@@ -32,6 +32,9 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+# The memories ask for 50 ps of hold at every corner. Delay cells pay that
+# in one or two cells an input where plain buffers take four or five.
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose

@@ -23,10 +23,19 @@ proc bank_of {inst} {
 }
 
 set range_macros [instances_of $range_macro]
-# The tag and data memories of one walk-cache pair end in the same letter,
-# so ordering by the reversed name lets each pair face one channel.
-set cache_macros [lmap pair [lsort -dictionary -index 0 [lmap inst [instances_of $cache_macro] {
-  list [string reverse [$inst getName]] $inst }]] { lindex $pair 1 }]
+set cache_macros [instances_of $cache_macro]
+
+# WALK-CACHE PAIRS
+# The tag and data memories of one pair share the letter after their role
+# (u_tag_a, u_data_a), which gives the pairs west to east as {tag data}.
+foreach inst $cache_macros {
+  if {![regexp {_(tag|data)_([a-z0-9]+)} [$inst getName] -> role letter]} {
+    error "no walk-cache role in the macro name [$inst getName]"
+  }
+  dict set cache_roles $letter $role $inst
+}
+set cache_pairs [lmap letter [lsort -dictionary [dict keys $cache_roles]] {
+  list [dict get $cache_roles $letter tag] [dict get $cache_roles $letter data] }]
 set bank_count 8
 set macros_per_bank [expr {[llength $range_macros] / $bank_count}]
 set macro_rows [expr {($macros_per_bank + $bank_macro_columns - 1) / $bank_macro_columns}]
@@ -99,7 +108,7 @@ proc union_area {boxes} {
 
 proc layout_for {die_height die_width} {
   global core_margin site_width row_height pin_grid macro_halo bank_count macro_rows macros_per_bank
-  global bank_macro_columns bank_macros range_width range_height cache_macros cache_width cache_height
+  global bank_macro_columns bank_macros range_width range_height cache_pairs cache_width cache_height
   global cache_channel south_strip north_strip_density lookup_cell_area
 
   set rows [expr {int(floor(($die_height - 2 * $core_margin) / $row_height + 1e-9))}]
@@ -127,6 +136,7 @@ proc layout_for {die_height die_width} {
     } else {
       set east_x [expr {$x0 + floor(($column + 1) * $bank_width / $site_width + 1e-9) * $site_width - $range_width}]
     }
+    dict set mouths $column [list [expr {$west_x + $range_width}] $east_x]
     set index 0
     foreach inst [dict get $bank_macros $bank] {
       set side [expr {$index / $macro_rows}]
@@ -148,18 +158,26 @@ proc layout_for {die_height die_width} {
   set channel_bottom [expr {$south_bottom + $bank_height}]
   set channel_top $north_bottom
   set cache_y [expr {round((($channel_bottom + $channel_top - $cache_height) / 2) / $pin_grid) * $pin_grid}]
-  set cache_x [expr {$x1 - $cache_width}]
-  set orient R0
-  set index 0
-  foreach inst [lreverse $cache_macros] {
-    dict set places [$inst getName] [list $cache_x $cache_y $orient]
-    if {$orient eq "R0"} {
-      set orient MY
-      set cache_x [expr {$cache_x - $cache_channel - $cache_width}]
-    } else {
-      set orient R0
-      set cache_x [expr {$cache_x - $cache_width}]
-    }
+  # The walk cache keeps every bank channel's mouth open. The last pair
+  # faces across the mouth of the east bank column, tag west and data east,
+  # and the pairs before it stand west of that mouth, facing across a
+  # channel of their own, the data memory of each abutting the next pair's
+  # pinless edge.
+  lassign [dict get $mouths [expr {$bank_count / 2 - 1}]] mouth_west mouth_east
+  lassign [dict get $mouths [expr {$bank_count / 2 - 2}]] - stretch_west
+  lassign [lindex $cache_pairs end] tag data
+  dict set places [$tag getName] [list [expr {$mouth_west - $cache_width}] $cache_y MY]
+  dict set places [$data getName] [list $mouth_east $cache_y R0]
+  set cache_x [expr {$mouth_west - $cache_width}]
+  foreach pair [lreverse [lrange $cache_pairs 0 end-1]] {
+    lassign $pair tag data
+    set cache_x [expr {$cache_x - $cache_width}]
+    dict set places [$data getName] [list $cache_x $cache_y R0]
+    set cache_x [expr {$cache_x - $cache_channel - $cache_width}]
+    dict set places [$tag getName] [list $cache_x $cache_y MY]
+  }
+  if {$cache_x - $macro_halo < $stretch_west} {
+    error "the walk-cache pairs reach into the mouth of the next bank channel"
   }
 
   set boxes {}

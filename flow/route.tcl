@@ -16,12 +16,12 @@ set_global_routing_layer_adjustment $route_signal_layers $layer_adjustment
 global_route -congestion_iterations $congestion_iterations \
   -congestion_report_file [file join $build_dir 5_congestion.rpt]
 
-# Hold was repaired behind the tree. Repaired again on global routes it
-# took tens of thousands of cells in packed rows without converging, so
-# only setup is repaired here.
+# Only slew and load are repaired on global routes. Setup repair here also
+# pads hold, and in packed rows it ran for minutes and was then taken back
+# whole, while buffering the long nets recovered most of the setup loss.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
 global_route -start_incremental
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $build_dir 5_congestion_repair.rpt]
 report_stage 5_global_route

@@ -5,9 +5,10 @@ set clock_wire_layer M5
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_max_skew 30
-set macro_clock_levels 0
+set macro_clock_levels 1
 
 # REPAIR
 set setup_margin 0
 set hold_margin 4
 set hold_buffer_percent 30
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

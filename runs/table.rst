@@ -1,0 +1,23 @@
+Runs of the block flow
+======================
+
+Slacks at the slow corner (setup) and fast corner (hold) in the functional
+mode, on the placement estimate up to the tree and on global routes after.
+Overflow counts the tracks by which gcell edges exceed the adjusted capacity
+at global route (no edge lacked a free track in any run listed). Cells exclude
+fill. Core area includes the macros.
+
+==============================  ============  ========  ========  =========  =========  ==========  ========  ===========
+Run                             Stage         WNS ps    TNS ns    hold ps    overflow   DRC count   cells     core um2
+==============================  ============  ========  ========  =========  =========  ==========  ========  ===========
+first round                     placement     +48.5     0         -13.4      --         --          111,182   79,871
+first round                     clock tree    +0.9      0         -2.6       --         --          140,047   79,871
+first round                     route         -445.6    -105.6    -58.3      1,909      ~15,000     140,047   79,871
+walk cache between mouths       placement     +17.2     0         -13.9      --         --          112,806   79,845
+walk cache between mouths       clock tree    +1.7      0         -1.1       --         --          131,405   79,845
+walk cache between mouths       route         -454.8    -185.2    -49.2      591        7,921       131,405   79,845
+mouth blockages (rejected)      clock tree    +1.6      0         +3.8       1,712      --          136,499   79,845
+layer adjustment (rejected)     global route  --        --        --         fails      --          131,405   79,845
+larger outline (trial)          clock tree    +0.5      0         +4.2       285        --          134,008   83,880
+larger outline (trial)          route         -147.1    -14.2     -33.2      272        131         134,453   83,880
+==============================  ============  ========  ========  =========  =========  ==========  ========  ===========
