@@ -85,6 +85,20 @@ module ptw_walk_unit
   logic order_complete;
   logic init_finish;
 
+  // CONTEXT TABLE BASE
+  // The register block sits at the west end and the walk contexts at the
+  // east end, so the base is registered here before the contexts add to it.
+  // Software writes CTX_BASE only while no walk runs.
+  logic [39:0] ctx_base_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctx_base_q <= '0;
+    end else begin
+      ctx_base_q <= ctx_base;
+    end
+  end
+
   // WALK CONTEXTS
   for (genvar s = 0; s < SLOTS; s++) begin : g_context
     ptw_walk_context u_context (
@@ -93,7 +107,7 @@ module ptw_walk_unit
       .scan_en    (scan_en),
       .start      (walk_start[s]),
       .start_info (walk_start_info[s]),
-      .ctx_base   (ctx_base),
+      .ctx_base   (ctx_base_q),
       .clear_phase(clear_phase),
       .rd_request (rd_request[s]),
       .rd_req     (rd_entry_req[s]),
