@@ -39,7 +39,7 @@ flow_step() {
   fi
 }
 
-step function signoff run signoff/ptw.toml --only lock,design,bench --out build/signoff/ci-function -j 4
+step function signoff run signoff/ptw.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 8
 
 flow_step synthesis make synth THREADS=$threads
 flow_step floorplan make floorplan THREADS=$threads

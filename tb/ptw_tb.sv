@@ -1504,7 +1504,120 @@ module ptw_tb;
     for (int o = 0; o <= 5; o++) send(o, pair_req(5, 1, o, 4'b0001));
     wait_quiet(4000);
     check_counters("review", cache_hits);
+
+    check_bank_contention();
+    check_idle_bank();
+    check_every_way();
+    check_partial_rows();
+    check_walk_races();
+    check_counters("review, directed cases", cache_hits);
   endtask
+
+  // Admission contention on guest bank 0
+  task automatic check_bank_contention();
+    int hits[PORTS];
+    log_hits = 1;
+    hit_log.delete();
+    at_negedge();
+    for (int k = 0; k < 48; k++)
+      for (int p = 0; p < PORTS; p++) send(p, pair_req(0, (p + k) % (BANKS - 1), int'(rnd(PAIR_PAGES)), 4'b0001));
+    wait_quiet(4000);
+    foreach (hits[p]) hits[p] = 0;
+    foreach (hit_log[i]) hits[hit_log[i].port]++;
+    for (int p = 0; p < PORTS; p++)
+      if (hits[p] != 48) fail($sformatf("port %0d: %0d hits in guest bank 0 contention, expected 48", p, hits[p]));
+    log_hits = 0;
+    hit_log.delete();
+  endtask
+
+  // A descriptor that an all-zero request would hit is placed in bank 6, set 0, with its output in host bank 2.
+  // An empty admission slot of bank 6 taken as a lookup would then win host bank 2 from port 0.
+  task automatic check_idle_bank();
+    logic [35:0] base;
+    base = page_at(6, 0, 16'h0, 9'h0, 18'h0);
+    install_ok(0, 0, 1, 4'hF, 4'h0, 16'h0, 16'h0, base, base + 36'h3F, 40'(page_at(2, 10, 16'h0, 9'h0AB, 18'h0)));
+    at_negedge();
+    for (int k = 0; k < 40; k++) send(0, pair_req(1, 2, k, 4'b0001));
+    wait_quiet(4000);
+    inval_checked(2, 16'h0, 16'h0, base);
+  endtask
+
+  // Every way of every bank, in sets one row-address bit apart
+  task automatic check_every_way();
+    int row_sets[7] = '{0, 1, 2, 4, 8, 16, 32};
+    int set;
+    int index;
+    logic [35:0] base;
+    logic [35:0] installed[$];
+    for (int b = 0; b < BANKS; b++)
+      for (int w = 0; w < ways; w++)
+        for (int k = 0; k < 7; k++) begin
+          set = w % 2 == 0 ? row_sets[k] : 63 - row_sets[k];
+          base = page_at(b, set, VM_A, 9'(9'h040 + w * 8 + k), 18'(16 * k));
+          install_ok(w, 0, 0, 4'hF, 4'(w), VM_A, ASID_A, base, base + 36'hF,
+                     40'(host_region((b + w + k) % (BANKS - 1)) + 36'(1024 + (b * 8 + w) * 16 % 1024)));
+          installed.push_back(base);
+        end
+    index = 0;
+    foreach (installed[i]) begin
+      send(index % PORTS, make_req(installed[i] + 36'(rnd(16)), ASID_A, VM_A, 4'b0001));
+      index++;
+    end
+    wait_quiet(20000);
+  endtask
+
+  // Invalidation keeping one descriptor per row
+  // Way 1 survives in the first row and the lower way in the others, so a later install into way 0 must leave
+  // way 1 in place.
+  task automatic check_partial_rows();
+    bit doomed;
+    logic [35:0] base;
+    logic [35:0] kept[$];
+    for (int b = 0; b < BANKS; b++)
+      for (int w = 0; w < ways; w++) begin
+        doomed = w == 0 || (w > 1 && w % 2 == 1);
+        base = page_at(b, 5, doomed ? VM_B : VM_A, 9'(9'h090 + w), 18'h0);
+        install_ok(w, 0, 0, 4'hF, 4'(w), doomed ? VM_B : VM_A, ASID_A, base, base + 36'h7,
+                   40'(host_region(b % (BANKS - 1)) + 36'(512 + w * 8)));
+        if (!doomed) kept.push_back(base);
+      end
+    inval_checked(1, VM_B, 16'h0, '0);
+    for (int b = 0; b < BANKS; b++) begin
+      base = page_at(b, 5, VM_A, 9'h09F, 18'h0);
+      install_ok(0, 0, 0, 4'hF, 4'h0, VM_A, ASID_A, base, base + 36'h7,
+                 40'(host_region(b % (BANKS - 1)) + 36'(600)));
+      kept.push_back(base);
+    end
+    foreach (kept[i]) send(i % PORTS, make_req(kept[i] + 36'(rnd(8)), ASID_A, VM_A, 4'b0001));
+    wait_quiet(8000);
+  endtask
+
+  // Walks at high host pages, racing invalidations
+  // The context read lands in page AA_AAAA_AFFA and the tables from 55_5555_5000 on, which drives every bit of
+  // the read page high at least once. Each port's walk is held past the clear phase of an invalidation, and
+  // the response must wait for it.
+  task automatic check_walk_races();
+    localparam logic [15:0] VM_HIGH = 16'h5A3C;
+    localparam logic [39:0] CTX_HIGH = 40'hAA_AAAA_AFA0;
+    next_host_page = 64'h55_5555_5000;
+    ctx_pages.push_back(CTX_HIGH);
+    vm_create(VM_HIGH);
+    set_ctx(CTX_HIGH);
+    miss_gvpns.delete();
+    build_guest_tables(VM_HIGH, ASID_A, 1, 0);
+    l2_min_delay = 2;
+    l2_max_delay = 8;
+    for (int p = 0; p < PORTS; p++) begin
+      l2_hold_next[p] = 600;
+      send(p, make_req(miss_gvpns[p], ASID_A, VM_HIGH, 4'b0001));
+      while (walk_active[p] == 0) @(posedge clk);
+      mnt_post(invalidate_beat(next_tag(), 2, VM_C, 16'h0, pair_gvpn(p, 0, 0)), '0, 1);
+      wait_quiet(8000);
+    end
+    for (int p = 0; p < PORTS; p++) send(p, make_req(miss_gvpns[(p + 3) % 8], ASID_A, VM_HIGH, 4'b0001));
+    wait_quiet(8000);
+  endtask
+
 
   task automatic wait_walk_free(int port);
     while (walk_active[port] != 0) @(posedge clk);
