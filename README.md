@@ -44,8 +44,8 @@ row says otherwise.
 | static IR drop | at most 3% per rail | not measured (no routed database) | |
 | DRC, LVS, antennas, routing | clean | not run (no routed database) | |
 | equivalence of the placed netlist with the RTL | proved | equivalent (scan held off) | `make equivalence` |
-| mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 80% (16 of 20) | `signoff --only mutants` on the bench of this commit |
-| line and branch coverage | 90% | passed | `signoff --only coverage` on the bench of this commit |
+| mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 80% (16 of 20) | `signoff --only mutants` at commit b5767b1 |
+| line and branch coverage | 90% | passed | `signoff --only coverage` at commit b5767b1 |
 
 ## Open items
 
