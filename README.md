@@ -49,8 +49,9 @@ row says otherwise.
 
 ## Open items
 
-Misses stand in `signoff/pending` and `tb/pending`, each with its figure and
-reason.
+Misses stand in `signoff/pending`, each with its figure and reason, under
+the project's own keys (no sign-off check has failed yet that a row would
+cover, since the whole run has not been made).
 
 - Routing does not close yet. The flow runs through the clock tree (WNS
   +1.7 ps, hold -1.1 ps), but detailed routing stops at 7,921 violations:
