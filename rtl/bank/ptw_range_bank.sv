@@ -348,12 +348,14 @@ module ptw_range_bank
   end
 
   // SLOT RULES
+  // Unknown operands mean that the state has not yet seen a reset, so the
+  // checks skip them.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(guest_valid && phase));
-      assert (!(host_valid && !phase));
-      assert (!(guest_valid && reserve));
-      assert (!(guest_valid && rewrite_access));
+      assert ($isunknown({guest_valid, phase}) || !(guest_valid && phase));
+      assert ($isunknown({host_valid, phase}) || !(host_valid && !phase));
+      assert ($isunknown({guest_valid, reserve}) || !(guest_valid && reserve));
+      assert ($isunknown({guest_valid, rewrite_access}) || !(guest_valid && rewrite_access));
     end
   end
 

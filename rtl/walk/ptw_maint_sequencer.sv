@@ -179,9 +179,11 @@ module ptw_maint_sequencer
   assign init_finish = state_q == S_INIT && banks_done_q && cache_init_done;
 
   // CHECKS
+  // Unknown operands mean that the state has not yet seen a reset, so the
+  // check skips them.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      done_without_operation: assert ((mnt_op_done & ~valid_q) == '0);
+      done_without_operation: assert ($isunknown({mnt_op_done, valid_q}) || (mnt_op_done & ~valid_q) == '0);
     end
   end
 

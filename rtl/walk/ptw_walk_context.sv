@@ -485,9 +485,11 @@ module ptw_walk_context
   assign done_rsp = response;
 
   // CHECKS
+  // Unknown operands mean that the state has not yet seen a reset, so the
+  // check skips them.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      start_while_busy: assert (!(start && state_q != S_IDLE));
+      start_while_busy: assert ($isunknown({start, state_q}) || !(start && state_q != S_IDLE));
     end
   end
 

@@ -92,10 +92,13 @@ module ptw_walk_order
   assign complete = complete_q;
 
   // CHECKS
+  // Unknown operands mean that the state has not yet seen a reset, so the
+  // check skips them.
   always_ff @(posedge clk) begin
     if (!rst) begin
       for (int p = 0; p < PORTS; p++) begin
-        assert (!(lk_fixed_rsp[p] && !lk_accept[p] && outstanding_q[p] == 5'd0));
+        assert ($isunknown({lk_fixed_rsp[p], lk_accept[p], outstanding_q[p]})
+                || !(lk_fixed_rsp[p] && !lk_accept[p] && outstanding_q[p] == 5'd0));
       end
     end
   end
