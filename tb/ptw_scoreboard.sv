@@ -35,14 +35,10 @@ module ptw_scoreboard (
   bit init_late_reported;
   longint early_ready;
 
-  // Host-bank participants of the responses sampled at one edge
-  typedef struct {
-    int port;
-    int hbank;
-    bit winner;
-  } part_t;
-  part_t parts[$];
+  // Lookups of the host slot whose responses are sampled at this edge
+  slot_lookup_t slot[$];
   bit group_ambiguous;
+  string slot_history[$];
 
   function automatic void drop_all();
     for (int p = 0; p < PORTS; p++) begin
@@ -59,6 +55,7 @@ module ptw_scoreboard (
     outstanding_fixed = 0;
     outstanding_walks = 0;
     ready_parity = -1;
+    slot_history.delete();
     clear_counts();
     core_reset();
   endfunction
@@ -76,12 +73,15 @@ module ptw_scoreboard (
     return s;
   endfunction
 
-  function automatic void add_part(int p, int hbank, bit winner);
-    part_t x;
+  function automatic void add_lookup(int p, pending_t pd, logic [8:0] places, bit lost);
+    slot_lookup_t x;
     x.port = p;
-    x.hbank = hbank;
-    x.winner = winner;
-    parts.push_back(x);
+    x.gbank = bank_of(pd.req.gvpn, pd.req.vmid);
+    x.accept_edge = pd.accept_edge;
+    x.key = pd.req[67:0];
+    x.places = places;
+    x.lost = lost;
+    slot.push_back(x);
   endfunction
 
   function automatic void check_fixed(int p, pending_t pd, longint E, logic [63:0] rsp);
@@ -95,6 +95,7 @@ module ptw_scoreboard (
     hit_rec_t h;
     rsp_rec_t rr;
     admission_t admission;
+    logic [8:0] places;
 
     latency = int'(E - pd.accept_edge);
     kind = rsp[53:52];
@@ -108,6 +109,7 @@ module ptw_scoreboard (
     matched = 0;
     hbank = -2;
     hbank_mixed = 0;
+    places = '0;
     foreach (outs[i]) begin
       bit fits;
       fits = 0;
@@ -122,6 +124,7 @@ module ptw_scoreboard (
       endcase
       if (fits) begin
         matched = 1;
+        places[outs[i].hbank >= 0 ? outs[i].hbank : 8] = 1'b1;
         if (hbank == -2) hbank = outs[i].hbank;
         else if (hbank != outs[i].hbank) hbank_mixed = 1;
         if (kind == KIND_WALK) begin
@@ -140,8 +143,7 @@ module ptw_scoreboard (
       fail($sformatf("port %0d: %s accepted at %0d got %s; expected one of%s", p, req_str(pd.req), pd.accept_edge,
                      rsp_str(rsp), outcome_list()));
       group_ambiguous = 1;
-    end else if (hbank_mixed) group_ambiguous = 1;
-    else if (hbank >= 0) add_part(p, hbank, !(kind == KIND_RETRY && code == 1));
+    end else add_lookup(p, pd, places, kind == KIND_RETRY && code == 1);
 
     // Walk slot
     if (kind == KIND_WALK) begin
@@ -280,20 +282,57 @@ module ptw_scoreboard (
   function automatic void check_groups(longint E);
     int winners[BANKS];
     int losers[BANKS];
+    int hbank;
     if (group_ambiguous) return;
     for (int b = 0; b < BANKS; b++) begin
       winners[b] = 0;
       losers[b] = 0;
     end
-    foreach (parts[i]) begin
-      if (parts[i].winner) winners[parts[i].hbank]++;
-      else losers[parts[i].hbank]++;
+    foreach (slot[i]) if ($countones(slot[i].places) != 1) return;
+    foreach (slot[i]) begin
+      if (slot[i].places[8]) continue;
+      hbank = 0;
+      for (int b = 0; b < BANKS; b++) if (slot[i].places[b]) hbank = b;
+      if (slot[i].lost) losers[hbank]++;
+      else winners[hbank]++;
     end
     for (int b = 0; b < BANKS; b++) begin
       if (winners[b] > 1) fail($sformatf("%0d lookups used host bank %0d in one host slot", winners[b], b));
       if (losers[b] > 0 && winners[b] == 0)
         fail($sformatf("RETRY 1 at host bank %0d with no lookup winning that slot", b));
     end
+  endfunction
+
+  // HOST ARBITRATION
+  // The lookups answered at edge E were admitted at E - 12, so the slots are replayed here in order.
+  function automatic void check_arbitration(longint E);
+    string text;
+    string disagreement;
+    if (!arbiter_on) return;
+    if (group_ambiguous) begin
+      arbiter_on = 0;
+      arbiter_stop_reason = $sformatf("an unexplained response at edge %0d", E);
+      return;
+    end
+    if (slot.size() == 0) begin
+      arbiter_idle(E - 12);
+      return;
+    end
+    disagreement = arbiter_step(E - 12, slot);
+    if (disagreement != "") begin
+      fail($sformatf("host arbitration differs from the rule at edge %0d; %s", E - 7, disagreement));
+      foreach (slot_history[i]) note({"  earlier ", slot_history[i]});
+      return;
+    end
+    text = $sformatf("slot admitted at %0d:", E - 12);
+    foreach (slot[i]) begin
+      text = {text, $sformatf(" port %0d (accepted %0d, gvpn %h, guest bank %0d to %s", slot[i].port,
+                              slot[i].accept_edge, slot[i].key[35:0], slot[i].gbank, places_str(slot[i].places))};
+      if (slot[i].lost) text = {text, ", RETRY 1)"};
+      else text = {text, ")"};
+    end
+    slot_history.push_back(text);
+    if (slot_history.size() > 12) void'(slot_history.pop_front());
   endfunction
 
   initial begin
@@ -365,7 +404,7 @@ module ptw_scoreboard (
 
       if (!core_in_reset) begin
         if (inval_check_pending && inval_r < E) check_invalidation_order();
-        parts.delete();
+        slot.delete();
         group_ambiguous = 0;
 
         // RESPONSES
@@ -389,6 +428,7 @@ module ptw_scoreboard (
           end
         end
         check_groups(E);
+        if (ready_parity >= 0 && int'(E % 2) == ready_parity) check_arbitration(E);
         for (int p = 0; p < PORTS; p++)
           if (walk_active[p] != 0 && E - walk_claim[p] == 30000) fail($sformatf("port %0d: walk busy for 30000 cycles", p));
 

@@ -255,6 +255,9 @@ module ptw_tb;
 
   task automatic finish_run();
     repeat (4) @(posedge clk);
+    if (arbiter_stop_reason != "") fail({"host arbitration not followed after ", arbiter_stop_reason});
+    note($sformatf("host arbitration: %0d slots replayed, %0d left more than one reading", arbiter_slots,
+                   arbiter_choices));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
@@ -705,7 +708,7 @@ module ptw_tb;
     index = int'(rnd(miss_a));
     if (r < 78) return make_req(miss_gvpns[index], ASID_A, VM_A, random_access());
     index = miss_a + int'(rnd(miss_b));
-    if (r < 84) return make_req(miss_gvpns[index], ASID_B, VM_A, random_access());
+    if (r < 84 && miss_b > 0) return make_req(miss_gvpns[index], ASID_B, VM_A, random_access());
     if (r < 88) return make_req(36'(rnd64()), ASID_A, VM_B, random_access());
     if (r < 91) return make_req(36'(rnd64()), ASID_A, VM_C, random_access());
     return make_req(36'(rnd64()), ASID_A, VM_A, random_access());

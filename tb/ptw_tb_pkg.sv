@@ -83,150 +83,9 @@ package ptw_tb_pkg;
   int error_limit = 20;
   string test_name;
 
-  function automatic void fail(string msg);
-    errors++;
-    $display("BENCH ERROR cycle %0d (%0t): %s", cycle, $time, msg);
-  endfunction
-
-  function automatic void note(string msg);
-    $display("[%0d] %s", cycle, msg);
-  endfunction
-
   // RANDOM NUMBERS
   // An own generator keeps the sequence equal in every simulator for one seed.
   longint unsigned rng_state;
-
-  function automatic void rng_seed(longint unsigned seed);
-    rng_state = seed * 64'h9E37_79B9_7F4A_7C15 + 64'h2545_F491_4F6C_DD1D;
-    if (rng_state == 0) rng_state = 64'h1;
-  endfunction
-
-  function automatic longint unsigned rnd64();
-    rng_state = rng_state ^ (rng_state >> 12);
-    rng_state = rng_state ^ (rng_state << 25);
-    rng_state = rng_state ^ (rng_state >> 27);
-    return rng_state * 64'h2545_F491_4F6C_DD1D;
-  endfunction
-
-  function automatic int unsigned rnd(int unsigned n);
-    if (n == 0) return 0;
-    return int'(rnd64() % longint'(n));
-  endfunction
-
-  function automatic int rnd_range(int lo, int hi);
-    return lo + int'(rnd(hi - lo + 1));
-  endfunction
-
-  function automatic bit chance(int percent);
-    return rnd(100) < percent;
-  endfunction
-
-  // INDEX HASH
-  function automatic logic [8:0] set_index(logic [35:0] page, logic [15:0] vmid);
-    logic [17:0] region;
-    region = page[35:18];
-    return region[8:0] ^ region[17:9] ^ vmid[8:0];
-  endfunction
-
-  function automatic int bank_of(logic [35:0] page, logic [15:0] vmid);
-    logic [8:0] idx;
-    idx = set_index(page, vmid);
-    return int'(idx[2:0]);
-  endfunction
-
-  function automatic int set_of(logic [35:0] page, logic [15:0] vmid);
-    logic [8:0] idx;
-    idx = set_index(page, vmid);
-    return int'(idx[8:3]);
-  endfunction
-
-  // Page whose region lands in (bank, set) for vmid, with the given region tag and offset
-  function automatic logic [35:0] page_at(int bank, int set, logic [15:0] vmid, logic [8:0] tag, logic [17:0] offset);
-    logic [8:0] idx;
-    logic [8:0] low;
-    idx = {set[5:0], bank[2:0]};
-    low = idx ^ tag ^ vmid[8:0];
-    return {tag, low, offset};
-  endfunction
-
-  // RESPONSE FORMAT
-  function automatic logic [63:0] rsp_hit(logic [39:0] hppn, logic [3:0] perms, logic [3:0] gattr, logic [3:0] hattr, bit walk);
-    logic [63:0] r;
-    r = '0;
-    r[39:0] = hppn;
-    r[43:40] = perms;
-    r[47:44] = gattr;
-    r[51:48] = hattr;
-    r[53:52] = KIND_HIT;
-    r[58] = walk;
-    return r;
-  endfunction
-
-  function automatic logic [63:0] rsp_kind(logic [1:0] kind, int code, bit walk);
-    logic [63:0] r;
-    r = '0;
-    r[53:52] = kind;
-    r[57:54] = code[3:0];
-    r[58] = walk;
-    return r;
-  endfunction
-
-  function automatic string rsp_str(logic [63:0] r);
-    string s;
-    case (r[53:52])
-      KIND_HIT: s = $sformatf("HIT hppn=%h perms=%h gattr=%h hattr=%h", r[39:0], r[43:40], r[47:44], r[51:48]);
-      KIND_FAULT: s = $sformatf("FAULT %0d", r[57:54]);
-      KIND_WALK: s = "WALK_STARTED";
-      default: s = $sformatf("RETRY %0d", r[57:54]);
-    endcase
-    if (r[58]) s = {s, " (walk completion)"};
-    if (r[63:59] != 0) s = {s, $sformatf(" top=%h", r[63:59])};
-    return s;
-  endfunction
-
-  function automatic string req_str(lookup_req_t r);
-    return $sformatf("gvpn=%h asid=%h vmid=%h access=%b", r.gvpn, r.asid, r.vmid, r.access);
-  endfunction
-
-  // MAINTENANCE FORMAT
-  function automatic logic [95:0] install_beat0(logic [7:0] tag, logic [3:0] way, bit host, bit global_bit,
-                                                 logic [3:0] perms, logic [3:0] attr, logic [15:0] vmid,
-                                                 logic [15:0] asid, logic [35:0] base);
-    logic [95:0] b;
-    b = '0;
-    b[95:92] = OP_INSTALL;
-    b[91:84] = tag;
-    b[83:80] = way;
-    b[79] = host;
-    b[78] = global_bit;
-    b[77:74] = perms;
-    b[73:70] = attr;
-    b[69:54] = vmid;
-    b[53:38] = asid;
-    b[35:0] = base;
-    return b;
-  endfunction
-
-  function automatic logic [95:0] install_beat1(logic [35:0] limit, logic [39:0] out);
-    logic [95:0] b;
-    b = '0;
-    b[75:40] = limit;
-    b[39:0] = out;
-    return b;
-  endfunction
-
-  function automatic logic [95:0] invalidate_beat(logic [7:0] tag, int scope, logic [15:0] vmid,
-                                                   logic [15:0] asid, logic [35:0] page);
-    logic [95:0] b;
-    b = '0;
-    b[95:92] = OP_INVALIDATE;
-    b[91:84] = tag;
-    b[83:82] = scope[1:0];
-    b[69:54] = vmid;
-    b[53:38] = asid;
-    b[35:0] = page;
-    return b;
-  endfunction
 
   // SHARED AGENT STATE
   // Requests waiting to be sent per port; retried lookups go to the replay queue first.
@@ -276,7 +135,6 @@ package ptw_tb_pkg;
   } rsp_rec_t;
   rsp_rec_t rsp_log[$];
   bit log_responses;
-
 
   // READ LINK MODEL CONTROL
   int l2_credits_at_link_up = 8;
@@ -350,26 +208,259 @@ package ptw_tb_pkg;
   int ring_timeout = 400;
   bit ring_frames_free;      // unexpected frames are tolerated (around resets)
 
+  // Functions are class methods, so that simulators call them rather than copy them into every caller
+  class bench;
+    static function automatic void fail(string msg);
+      errors++;
+      $display("BENCH ERROR cycle %0d (%0t): %s", cycle, $time, msg);
+    endfunction
+
+    static function automatic void note(string msg);
+      $display("[%0d] %s", cycle, msg);
+    endfunction
+
+    static function automatic void rng_seed(longint unsigned seed);
+      rng_state = seed * 64'h9E37_79B9_7F4A_7C15 + 64'h2545_F491_4F6C_DD1D;
+      if (rng_state == 0) rng_state = 64'h1;
+    endfunction
+
+    static function automatic longint unsigned rnd64();
+      rng_state = rng_state ^ (rng_state >> 12);
+      rng_state = rng_state ^ (rng_state << 25);
+      rng_state = rng_state ^ (rng_state >> 27);
+      return rng_state * 64'h2545_F491_4F6C_DD1D;
+    endfunction
+
+    static function automatic int unsigned rnd(int unsigned n);
+      if (n == 0) return 0;
+      return int'(rnd64() % longint'(n));
+    endfunction
+
+    static function automatic int rnd_range(int lo, int hi);
+      return lo + int'(rnd(hi - lo + 1));
+    endfunction
+
+    static function automatic bit chance(int percent);
+      return rnd(100) < percent;
+    endfunction
+
+    // INDEX HASH
+    static function automatic logic [8:0] set_index(logic [35:0] page, logic [15:0] vmid);
+      logic [17:0] region;
+      region = page[35:18];
+      return region[8:0] ^ region[17:9] ^ vmid[8:0];
+    endfunction
+
+    static function automatic int bank_of(logic [35:0] page, logic [15:0] vmid);
+      logic [8:0] idx;
+      idx = set_index(page, vmid);
+      return int'(idx[2:0]);
+    endfunction
+
+    static function automatic int set_of(logic [35:0] page, logic [15:0] vmid);
+      logic [8:0] idx;
+      idx = set_index(page, vmid);
+      return int'(idx[8:3]);
+    endfunction
+
+    // Page whose region lands in (bank, set) for vmid, with the given region tag and offset
+    static function automatic logic [35:0] page_at(int bank, int set, logic [15:0] vmid, logic [8:0] tag, logic [17:0] offset);
+      logic [8:0] idx;
+      logic [8:0] low;
+      idx = {set[5:0], bank[2:0]};
+      low = idx ^ tag ^ vmid[8:0];
+      return {tag, low, offset};
+    endfunction
+
+    // RESPONSE FORMAT
+    static function automatic logic [63:0] rsp_hit(logic [39:0] hppn, logic [3:0] perms, logic [3:0] gattr, logic [3:0] hattr, bit walk);
+      logic [63:0] r;
+      r = '0;
+      r[39:0] = hppn;
+      r[43:40] = perms;
+      r[47:44] = gattr;
+      r[51:48] = hattr;
+      r[53:52] = KIND_HIT;
+      r[58] = walk;
+      return r;
+    endfunction
+
+    static function automatic logic [63:0] rsp_kind(logic [1:0] kind, int code, bit walk);
+      logic [63:0] r;
+      r = '0;
+      r[53:52] = kind;
+      r[57:54] = code[3:0];
+      r[58] = walk;
+      return r;
+    endfunction
+
+    static function automatic string rsp_str(logic [63:0] r);
+      string s;
+      case (r[53:52])
+        KIND_HIT: s = $sformatf("HIT hppn=%h perms=%h gattr=%h hattr=%h", r[39:0], r[43:40], r[47:44], r[51:48]);
+        KIND_FAULT: s = $sformatf("FAULT %0d", r[57:54]);
+        KIND_WALK: s = "WALK_STARTED";
+        default: s = $sformatf("RETRY %0d", r[57:54]);
+      endcase
+      if (r[58]) s = {s, " (walk completion)"};
+      if (r[63:59] != 0) s = {s, $sformatf(" top=%h", r[63:59])};
+      return s;
+    endfunction
+
+    static function automatic string req_str(lookup_req_t r);
+      return $sformatf("gvpn=%h asid=%h vmid=%h access=%b", r.gvpn, r.asid, r.vmid, r.access);
+    endfunction
+
+    // MAINTENANCE FORMAT
+    static function automatic logic [95:0] install_beat0(logic [7:0] tag, logic [3:0] way, bit host, bit global_bit,
+                                                          logic [3:0] perms, logic [3:0] attr, logic [15:0] vmid,
+                                                          logic [15:0] asid, logic [35:0] base);
+      logic [95:0] b;
+      b = '0;
+      b[95:92] = OP_INSTALL;
+      b[91:84] = tag;
+      b[83:80] = way;
+      b[79] = host;
+      b[78] = global_bit;
+      b[77:74] = perms;
+      b[73:70] = attr;
+      b[69:54] = vmid;
+      b[53:38] = asid;
+      b[35:0] = base;
+      return b;
+    endfunction
+
+    static function automatic logic [95:0] install_beat1(logic [35:0] limit, logic [39:0] out);
+      logic [95:0] b;
+      b = '0;
+      b[75:40] = limit;
+      b[39:0] = out;
+      return b;
+    endfunction
+
+    static function automatic logic [95:0] invalidate_beat(logic [7:0] tag, int scope, logic [15:0] vmid,
+                                                            logic [15:0] asid, logic [35:0] page);
+      logic [95:0] b;
+      b = '0;
+      b[95:92] = OP_INVALIDATE;
+      b[91:84] = tag;
+      b[83:82] = scope[1:0];
+      b[69:54] = vmid;
+      b[53:38] = asid;
+      b[35:0] = page;
+      return b;
+    endfunction
+
+    static function automatic logic [31:0] ring_header(logic [7:0] node, bit write, bit response, int status, logic [15:0] addr);
+      logic [31:0] h;
+      h = '0;
+      h[31:24] = node;
+      h[23] = write;
+      h[22] = response;
+      h[21:20] = status[1:0];
+      h[15:0] = addr;
+      return h;
+    endfunction
+
+    static function automatic void clear_counts();
+      for (int i = 0; i < COUNTERS; i++) exp_cnt[i] = 0;
+    endfunction
+
+    static function automatic int send_pending();
+      int n;
+      n = 0;
+      for (int p = 0; p < PORTS; p++) n += send_q[p].size() + replay_q[p].size();
+      return n;
+    endfunction
+  endclass
+
+  // CALLS INTO THE CLASS
+
+  function automatic void fail(string msg);
+    bench::fail(msg);
+  endfunction
+
+  function automatic void note(string msg);
+    bench::note(msg);
+  endfunction
+
+  function automatic void rng_seed(longint unsigned seed);
+    bench::rng_seed(seed);
+  endfunction
+
+  function automatic longint unsigned rnd64();
+    return bench::rnd64();
+  endfunction
+
+  function automatic int unsigned rnd(int unsigned n);
+    return bench::rnd(n);
+  endfunction
+
+  function automatic int rnd_range(int lo, int hi);
+    return bench::rnd_range(lo, hi);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return bench::chance(percent);
+  endfunction
+
+  function automatic logic [8:0] set_index(logic [35:0] page, logic [15:0] vmid);
+    return bench::set_index(page, vmid);
+  endfunction
+
+  function automatic int bank_of(logic [35:0] page, logic [15:0] vmid);
+    return bench::bank_of(page, vmid);
+  endfunction
+
+  function automatic int set_of(logic [35:0] page, logic [15:0] vmid);
+    return bench::set_of(page, vmid);
+  endfunction
+
+  function automatic logic [35:0] page_at(int bank, int set, logic [15:0] vmid, logic [8:0] tag, logic [17:0] offset);
+    return bench::page_at(bank, set, vmid, tag, offset);
+  endfunction
+
+  function automatic logic [63:0] rsp_hit(logic [39:0] hppn, logic [3:0] perms, logic [3:0] gattr, logic [3:0] hattr, bit walk);
+    return bench::rsp_hit(hppn, perms, gattr, hattr, walk);
+  endfunction
+
+  function automatic logic [63:0] rsp_kind(logic [1:0] kind, int code, bit walk);
+    return bench::rsp_kind(kind, code, walk);
+  endfunction
+
+  function automatic string rsp_str(logic [63:0] r);
+    return bench::rsp_str(r);
+  endfunction
+
+  function automatic string req_str(lookup_req_t r);
+    return bench::req_str(r);
+  endfunction
+
+  function automatic logic [95:0] install_beat0(logic [7:0] tag, logic [3:0] way, bit host, bit global_bit,
+                                                 logic [3:0] perms, logic [3:0] attr, logic [15:0] vmid,
+                                                 logic [15:0] asid, logic [35:0] base);
+    return bench::install_beat0(tag, way, host, global_bit, perms, attr, vmid, asid, base);
+  endfunction
+
+  function automatic logic [95:0] install_beat1(logic [35:0] limit, logic [39:0] out);
+    return bench::install_beat1(limit, out);
+  endfunction
+
+  function automatic logic [95:0] invalidate_beat(logic [7:0] tag, int scope, logic [15:0] vmid,
+                                                   logic [15:0] asid, logic [35:0] page);
+    return bench::invalidate_beat(tag, scope, vmid, asid, page);
+  endfunction
+
   function automatic logic [31:0] ring_header(logic [7:0] node, bit write, bit response, int status, logic [15:0] addr);
-    logic [31:0] h;
-    h = '0;
-    h[31:24] = node;
-    h[23] = write;
-    h[22] = response;
-    h[21:20] = status[1:0];
-    h[15:0] = addr;
-    return h;
+    return bench::ring_header(node, write, response, status, addr);
   endfunction
 
   function automatic void clear_counts();
-    for (int i = 0; i < COUNTERS; i++) exp_cnt[i] = 0;
+    bench::clear_counts();
   endfunction
 
   function automatic int send_pending();
-    int n;
-    n = 0;
-    for (int p = 0; p < PORTS; p++) n += send_q[p].size() + replay_q[p].size();
-    return n;
+    return bench::send_pending();
   endfunction
 
 endpackage
