@@ -20,3 +20,7 @@ REFERENCE = gatesyn ref --top $(TOP) $(foreach lib,$(REFERENCE_LIBS),--lib $(lib
             --remove-port scan_out -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES)
 EQUIV = eqcheck --config
 EQUIV_JOB = tools/eqcheck.yaml
+
+# SIMULATION
+SIM = poppy sim --threads 4
+SIM_GATES = poppy sim --threads 4 -nospecify
