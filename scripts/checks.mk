@@ -1,0 +1,23 @@
+# OWN CHECKS
+# None of these rules depends on a flow output, so none of them starts a flow
+# stage. A missing netlist or chain file fails the check instead.
+CHECK_DIR ?= build/checks
+SCAN_NETLIST ?= $(lastword $(wildcard $(BUILD)/4_cts.v $(BUILD)/5_route.v $(BUILD)/6_final.v))
+SCAN_CHAINS ?=
+KIT_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+.PHONY: four-state four-state-bad scan-shift scan-shift-bad
+
+four-state:
+	SIM="$(SIM)" FOUR_STATE_DIR=$(CHECK_DIR)/four_state scripts/four_state.sh $(RTL_FILES)
+
+four-state-bad:
+	SIM="$(SIM)" FOUR_STATE_BAD_DIR=$(CHECK_DIR)/four_state_bad tests/cases/four_state_bad/run.sh $(RTL_FILES)
+
+scan-shift:
+	SIM_GATES="$(SIM_GATES)" KIT_CELL_MODELS=$(KIT_CELL_MODELS) scripts/scan_shift.py $(SCAN_NETLIST) \
+	  $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) --work $(CHECK_DIR)/scan_shift
+
+scan-shift-bad:
+	SIM_GATES="$(SIM_GATES)" KIT_CELL_MODELS=$(KIT_CELL_MODELS) tests/cases/scan_shift_bad/run.py $(SCAN_NETLIST) \
+	  $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) --work $(CHECK_DIR)/scan_shift_bad
