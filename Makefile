@@ -18,6 +18,8 @@ KIT_LIBS = $(shell tclsh scripts/kit_files.tcl slow_libs macro_libs)
 REFERENCE_LIBS = $(KIT_LIBS)
 
 include tools/tools.mk
+include scripts/checks.mk
+include scripts/layout_checks.mk
 
 # The thread count changes no result, so the stamps leave it out.
 STAMP_SYNTH = $(filter-out THREADS=%,$(SYNTH))
@@ -29,9 +31,10 @@ FLOORPLAN_FILES = $(FLOW_COMMON) flow/floorplan.tcl flow/settings/floorplan.tcl 
 PLACE_FILES = $(FLOW_COMMON) flow/place.tcl flow/settings/place.tcl flow/scan.tcl
 CTS_FILES = $(FLOW_COMMON) flow/cts.tcl flow/settings/cts.tcl flow/eco.tcl
 ROUTE_FILES = $(FLOW_COMMON) flow/route.tcl flow/settings/route.tcl flow/eco.tcl
-FINAL_FILES = $(FLOW_COMMON) flow/final.tcl flow/settings/route.tcl scripts/layout_image.tcl
+REPAIR_FILES = $(FLOW_COMMON) flow/repair.tcl flow/settings/route.tcl flow/eco.tcl flow/markers.tcl
+FINAL_FILES = $(FLOW_COMMON) flow/final.tcl flow/eco.tcl flow/settings/route.tcl scripts/layout_image.tcl
 
-.PHONY: all synth floorplan place cts route final check-floorplan check-floorplan-bad early equivalence clean FORCE
+.PHONY: all synth floorplan place cts route repair final views check-floorplan check-floorplan-bad early equivalence clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -58,8 +61,11 @@ $(BUILD)/cts.stamp: $(BUILD)/3_place.odb FORCE
 $(BUILD)/route.stamp: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,$(BUILD)/4_cts.odb $(ROUTE_FILES),$(STAMP_PNR))
 
-$(BUILD)/final.stamp: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$(BUILD)/5_route.odb $(FINAL_FILES),$(STAMP_PNR))
+$(BUILD)/repair.stamp: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$(BUILD)/5_route.odb $(REPAIR_FILES),$(STAMP_PNR))
+
+$(BUILD)/final.stamp: $(BUILD)/5_1_repair.odb FORCE
+	$(call stamp,$(BUILD)/5_1_repair.odb $(FINAL_FILES),$(STAMP_PNR))
 
 # STAGES
 synth: $(SYNTH_NETLIST)
@@ -87,7 +93,12 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
 route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(BUILD)/route.stamp
 	$(PNR) flow/route.tcl > $(BUILD)/5_route.log 2>&1 || { tail -20 $(BUILD)/5_route.log; exit 1; }
-	@head -4 $(BUILD)/5_route.rpt
+	@grep '^Gate' $(BUILD)/5_route.log
+
+repair: $(BUILD)/5_1_repair.odb
+$(BUILD)/5_1_repair.odb: $(BUILD)/repair.stamp
+	$(PNR) flow/repair.tcl > $(BUILD)/5_1_repair.log 2>&1 || { tail -20 $(BUILD)/5_1_repair.log; exit 1; }
+	@grep '^Gate' $(BUILD)/5_1_repair.log
 
 final: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(BUILD)/final.stamp
@@ -98,8 +109,23 @@ $(BUILD)/6_final.gds: $(BUILD)/final.stamp
 	  $(OPENROAD) scripts/layout_image.tcl \
 	  > $(BUILD)/6_image.log 2>&1 || { tail -20 $(BUILD)/6_image.log; exit 1; }
 
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own.
+VIEW_CORNERS = slow typical fast
+$(BUILD)/views.stamp: $(BUILD)/6_final.gds FORCE
+	$(call stamp,$(BUILD)/6_final.gds $(BUILD)/6_final.odb $(FLOW_COMMON) flow/views.tcl,$(STAMP_PNR))
+
+views: $(BUILD)/views/ptw.gds
+$(BUILD)/views/ptw.gds: $(BUILD)/views.stamp
+	@mkdir -p $(BUILD)/views
+	for corner in $(VIEW_CORNERS); do \
+	  FLOW_CORNER=$$corner $(PNR) flow/views.tcl > $(BUILD)/views/$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/views/$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/6_final.gds $@
+
 # CHECKS
-LAST_DEF = $(lastword $(wildcard $(BUILD)/3_place.def $(BUILD)/4_cts.def $(BUILD)/5_route.def $(BUILD)/6_final.def))
+LAST_DEF = $(lastword $(wildcard $(BUILD)/3_place.def $(BUILD)/4_cts.def $(BUILD)/5_route.def $(BUILD)/5_1_repair.def $(BUILD)/6_final.def))
 
 CHECK_STAGE ?= 3_place
 check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
@@ -113,6 +139,22 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/bad/check.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else grep FAIL $(BUILD)/bad/check.log; echo "check_floorplan failed the bad floorplan, as it must"; fi
+
+# WHOLE SIGN-OFF
+# Rebuilds every stage that its inputs call for, then runs the sign-off
+# command and the project's own checks. Outside CI, one run at a time.
+OWN_CHECKS = four-state four-state-bad scan-shift scan-shift-bad check-vt check-utilization check-tracks \
+             clock-report layout-checks-bad check-floorplan check-floorplan-bad
+.PHONY: signoff own-checks
+signoff: views
+	status=0; signoff run $(SIGNOFF_CONFIG) --out build/signoff/ptw -j 4 --record || status=1; \
+	$(MAKE) own-checks THREADS=$(THREADS) || status=1; exit $$status
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 early: $(BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir settings place.tcl]
 source [file join $flow_dir settings cts.tcl]
 source [file join $flow_dir eco.tcl]
+source [file join $flow_dir scan.tcl]
 
 load_design 3_place
 unset_case_analysis [get_ports scan_en]
@@ -10,8 +11,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 run_hook before_cts
 
 # MACRO CLOCK PINS
-# The tree would put the memories on a trunk of their own, clocked well
-# before their registers, so their clock pins join the register tree later.
+# The tree would put the memories on a trunk of their own, far from their
+# registers' branches, so their clock pins join the register tree later.
 set macro_clocks [detach_macro_clocks]
 
 # CLOCK TREE
@@ -19,7 +20,10 @@ set cts_tool_args {}
 run_hook cts_args
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$cts_tool_args
-attach_macro_clocks $macro_clocks $macro_clock_levels
+attach_macro_clocks $macro_clocks
+
+# SCAN ORDER
+restitch_by_clock_leaf [file join $build_dir 3_scan_chains.txt] [file join $build_dir 4_scan_chains.txt]
 
 # TIMING AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, so the

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir eco.tcl]
 
-load_design 5_route
+load_design 5_1_repair
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_sdc $::env(FLOW_SDC)
@@ -13,7 +14,18 @@ report_stage 6_final
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# GATES
+# Shift paths are timed in the functional clock here too, as in repair.
+unset_case_analysis [get_ports scan_en]
+set setup_slack [worst_slack -max -corner slow]
+set hold_slack [worst_slack -min -corner fast]
+puts [format "Final: setup %.1f ps at slow, hold %.1f ps at fast" $setup_slack $hold_slack]
+require_clean setup-slack [expr {$setup_slack < 0}] "negative setup slack at the slow corner"
+require_clean hold-slack [expr {$hold_slack < 0}] "negative hold slack at the fast corner"
+set_case_analysis 0 [get_ports scan_en]
+
 run_hook after_final
 write_def [file join $build_dir 6_final.def]
 write_verilog [file join $build_dir 6_final.v]
+write_sdc [file join $build_dir 6_final.sdc]
 write_db [file join $build_dir 6_final.odb]

@@ -49,10 +49,15 @@ set cache_width [um [$cache_master getWidth]]
 set cache_height [um [$cache_master getHeight]]
 
 # CELL AREA
+# Registers count at the size of their scan twins, which replace them later
+# in this step.
 set cell_area 0.0
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
+  if {[dict exists $scan_swap [$master getName]]} {
+    set master [[ord::get_db] findMaster [dict get $scan_swap [$master getName]]]
+  }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
@@ -108,7 +113,7 @@ proc union_area {boxes} {
 
 proc layout_for {die_height die_width} {
   global core_margin site_width row_height pin_grid macro_halo bank_count macro_rows macros_per_bank
-  global bank_macro_columns bank_macros range_width range_height cache_pairs cache_width cache_height
+  global bank_macro_columns bank_macros range_width range_height cache_pairs cache_width cache_height macro_stack_gap
   global cache_channel south_strip north_strip_density lookup_cell_area
 
   set rows [expr {int(floor(($die_height - 2 * $core_margin) / $row_height + 1e-9))}]
@@ -122,7 +127,8 @@ proc layout_for {die_height die_width} {
 
   set north_strip [expr {ceil($lookup_cell_area / ($core_width * $north_strip_density) / $row_height) * $row_height}]
   set bank_width [expr {$core_width / ($bank_count / 2)}]
-  set bank_height [expr {$macro_rows * $range_height}]
+  set pitch [expr {$range_height + $macro_stack_gap}]
+  set bank_height [expr {$macro_rows * $pitch - $macro_stack_gap}]
   set north_bottom [expr {floor(($y1 - $north_strip - $bank_height) / $pin_grid) * $pin_grid}]
   set south_bottom [expr {ceil(($y0 + $south_strip) / $pin_grid) * $pin_grid}]
 
@@ -142,9 +148,9 @@ proc layout_for {die_height die_width} {
       set side [expr {$index / $macro_rows}]
       set level [expr {$index % $macro_rows}]
       if {$north} {
-        set y [expr {$north_bottom + $level * $range_height}]
+        set y [expr {$north_bottom + $level * $pitch}]
       } else {
-        set y [expr {$south_bottom + $bank_height - ($level + 1) * $range_height}]
+        set y [expr {$south_bottom + $bank_height - $level * $pitch - $range_height}]
       }
       if {$side == 0} {
         dict set places [$inst getName] [list $west_x $y MY]

@@ -16,7 +16,7 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
-stitch_scan_chains $scan_chains 31 $scan_band $scan_sync_pattern [file join $build_dir scan_chains.txt]
+stitch_scan_chains $scan_chains 31 $scan_band $scan_sync_pattern [file join $build_dir 3_scan_chains.txt]
 
 # REPAIR
 estimate_parasitics -placement

@@ -12,9 +12,11 @@ set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 run_hook before_route
 
 # GLOBAL ROUTE
+set congestion_report [file join $build_dir 5_congestion.rpt]
+file delete $congestion_report
 set_global_routing_layer_adjustment $route_signal_layers $layer_adjustment
-global_route -congestion_iterations $congestion_iterations \
-  -congestion_report_file [file join $build_dir 5_congestion.rpt]
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $congestion_report \
+  -allow_congestion
 
 # Only slew and load are repaired on global routes. Setup repair here also
 # pads hold, and in packed rows it ran for minutes and was then taken back
@@ -23,20 +25,33 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $build_dir 5_congestion_repair.rpt]
+global_route -end_incremental -congestion_report_file $congestion_report
 report_stage 5_global_route
+require_clean routing [count_markers $congestion_report "no overflow"] "global-route overflow markers"
+set setup_slack [worst_slack -max -corner slow]
+set hold_slack [worst_slack -min -corner fast]
+puts [format "Global route: setup %.1f ps at slow, hold %.1f ps at fast" $setup_slack $hold_slack]
+require_clean setup-slack [expr {$setup_slack < 0}] "negative setup slack on global routes"
+require_clean hold-slack [expr {$hold_slack < 0}] "negative hold slack on global routes"
 
 # DETAILED ROUTE
+set drc_report [file join $build_dir 5_route_drc.rpt]
 repair_antennas
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -droute_end_iter $route_iterations -output_drc [file join $build_dir 5_route_drc.rpt]
+  -droute_end_iter $route_iterations -output_drc $drc_report
+set ::drc_report $drc_report
+run_hook after_detailed_route
 
 # FILL
 filler_placement $fill_cells
 global_connect
 check_placement
 
+# GATES
+require_clean routing [count_markers $drc_report] "router DRC violations"
+require_clean routing [llength [unrouted_nets]] "unrouted nets"
+require_clean supply [llength [unpowered_instances]] "instances with an open supply pin"
+require_clean macros [llength [illegal_macros]] "macros off the core or overlapping"
+
 run_hook after_route
 save_stage 5_route
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-report_stage 5_route

@@ -142,3 +142,66 @@ proc release_port {port} {
   }
   odb::dbNet_destroy $net
 }
+
+# RESTITCH BY CLOCK LEAF
+# After the tree stands, each chain keeps its registers but visits them leaf
+# net by leaf net. Neighbours in a chain then share a clock buffer, so the
+# shift paths need hold cells only where the chain changes leaf.
+proc restitch_by_clock_leaf {placed_chains chain_file} {
+  set channel [open $placed_chains]
+  set chains {}
+  while {[gets $channel line] >= 0} {
+    if {[scan $line "%d %s" chain name] != 2} { error "unreadable chain line: $line" }
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL" || $inst eq ""} { error "chain register $name not found" }
+    dict lappend chains $chain $inst
+  }
+  close $channel
+
+  set out [open $chain_file w]
+  set changes 0
+  dict for {chain members} $chains {
+    set leaves {}
+    foreach inst $members { dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst }
+    set ordered {}
+    dict for {leaf group} $leaves { lappend ordered {*}$group }
+    set ordered [end_off_synchronizer $ordered $::scan_sync_pattern]
+    incr changes [expr {[dict size $leaves] - 1}]
+
+    set previous [scan_port_net "scan_in\[$chain\]"]
+    foreach inst $ordered {
+      [$inst findITerm SI] disconnect
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $inst]
+      puts $out "$chain [$inst getName]"
+    }
+    set port [[block] findBTerm "scan_out\[$chain\]"]
+    $port disconnect
+    $port connect $previous
+  }
+  close $out
+  remove_unloaded_buffers
+  puts "Scan: chains restitched by clock leaf, $changes leaf changes"
+}
+
+# Buffers that fed a scan input alone are left without loads.
+proc remove_unloaded_buffers {} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [[block] getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && $net ne ""} {
+        if {[llength [$net getBTerms]] > 0} continue
+        if {[llength [$net getITerms]] > 1} continue
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      set again 1
+    }
+  }
+  puts "Scan: $removed unloaded buffers removed"
+}

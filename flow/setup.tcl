@@ -15,9 +15,14 @@ proc run_hook {name} {
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 
-define_corners slow fast
-foreach lib [concat $slow_libs $macro_libs] { read_liberty -corner slow $lib }
-foreach lib [concat $fast_libs $macro_libs] { read_liberty -corner fast $lib }
+# A timing view is written with its corner alone loaded, since with
+# several corners the fast view took the slow clock-to-output delays.
+set corners {slow fast}
+if {[info exists ::env(FLOW_CORNER)]} { set corners [list $::env(FLOW_CORNER)] }
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat [set ${corner}_libs] $macro_libs] { read_liberty -corner $corner $lib }
+}
 
 # DESIGN
 proc load_design {stage} {
@@ -71,3 +76,28 @@ proc block {} { return [[[ord::get_db] getChip] getBlock] }
 proc dbu {} { return [[block] getDbUnitsPerMicron] }
 proc um {value} { return [expr {double($value) / [dbu]}] }
 proc to_dbu {value} { return [expr {round($value * [dbu])}] }
+
+# LANDING GATES
+# A stage fails on a fault that signoff/pending does not list by its key.
+proc pending_keys {} {
+  set file [file join $::flow_dir .. signoff pending]
+  set keys {}
+  if {![file exists $file]} { return $keys }
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    lappend keys [lindex [split [string trim $line]] 0]
+  }
+  close $channel
+  return $keys
+}
+
+proc require_clean {key count what} {
+  if {$count == 0} {
+    puts "Gate $key: $what, none"
+  } elseif {$key in [pending_keys]} {
+    puts "Gate $key: $what, $count, listed in signoff/pending"
+  } else {
+    error "Gate $key: $what, $count, not listed in signoff/pending"
+  }
+}

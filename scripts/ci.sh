@@ -1,6 +1,6 @@
 #!/bin/bash
-# Landing checks: function, the flow at full size as far as it goes, and the
-# checks on its placed database.
+# Landing checks: function, the flow at full size through detailed routing,
+# and the checks on its placed and routed databases.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -46,8 +46,20 @@ flow_step floorplan make floorplan THREADS=$threads
 flow_step placement make place THREADS=$threads
 flow_step floorplan-check make check-floorplan THREADS=$threads
 flow_step floorplan-check-bad-case make check-floorplan-bad THREADS=$threads
-flow_step early-signoff signoff run signoff/ptw.toml --early build/flow/3_place.def --out build/signoff/ci-early -j 4
+flow_step early-signoff-placed signoff run signoff/ptw.toml --early build/flow/3_place.def --out build/signoff/ci-early -j 4
+flow_step clock-tree make cts THREADS=$threads
+flow_step routing make route THREADS=$threads
+flow_step early-signoff-routed signoff run signoff/ptw.toml --early build/flow/5_route.def --out build/signoff/ci-early-routed -j 4
 flow_step equivalence make equivalence THREADS=$threads
+
+# OWN CHECKS ON THE ROUTED BLOCK
+step reserved-tracks make check-tracks LAYOUT_DEF=build/flow/5_route.def THREADS=$threads
+step vt-mix make check-vt LAYOUT_DEF=build/flow/5_route.def THREADS=$threads
+step layout-checks-bad-cases make layout-checks-bad LAYOUT_DEF=build/flow/5_route.def THREADS=$threads
+step scan-shift make scan-shift SCAN_NETLIST=build/flow/5_route.v
+step scan-shift-bad-case make scan-shift-bad SCAN_NETLIST=build/flow/5_route.v
+step four-state make four-state
+step four-state-bad-case make four-state-bad
 
 for name in "${failures[@]}"; do echo "failed: $name"; done
 echo "$passed passed, $failed failed"

@@ -5,7 +5,6 @@ set clock_wire_layer M5
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_max_skew 30
-set macro_clock_levels 1
 
 # REPAIR
 set setup_margin 0

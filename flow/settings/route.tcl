@@ -9,5 +9,7 @@ set route_bottom_layer M2
 set route_top_layer M7
 set route_iterations 64
 
-# REPAIR
-set setup_margin 0
+# REPAIR ON THE ROUTED DATABASE
+set repair_setup_margin 0
+set repair_hold_margin 2
+set repair_rounds 3

@@ -27,6 +27,7 @@ proc kit_libs {corner} {
 }
 set slow_libs [kit_libs SS]
 set fast_libs [kit_libs FF]
+set typical_libs [kit_libs TT]
 
 # The memories have a typical view only, which stands in at every corner.
 set macro_libs [list \
