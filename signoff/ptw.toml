@@ -32,6 +32,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan; the RTL has the ports with outputs tied low"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["rd_rsp_data[52]", "rd_rsp_data[53]", "rd_rsp_data[54]", "rd_rsp_data[55]", "rd_rsp_data[56]", "rd_rsp_data[57]", "rd_rsp_data[58]", "rd_rsp_data[59]", "rd_rsp_data[60]", "rd_rsp_data[61]", "rd_rsp_data[62]", "rd_rsp_data[116]", "rd_rsp_data[117]", "rd_rsp_data[118]", "rd_rsp_data[119]", "rd_rsp_data[120]", "rd_rsp_data[121]", "rd_rsp_data[122]", "rd_rsp_data[123]", "rd_rsp_data[124]", "rd_rsp_data[125]", "rd_rsp_data[126]", "rd_rsp_data[180]", "rd_rsp_data[181]", "rd_rsp_data[182]", "rd_rsp_data[183]", "rd_rsp_data[184]", "rd_rsp_data[185]", "rd_rsp_data[186]", "rd_rsp_data[187]", "rd_rsp_data[188]", "rd_rsp_data[189]", "rd_rsp_data[190]", "rd_rsp_data[244]", "rd_rsp_data[245]", "rd_rsp_data[246]", "rd_rsp_data[247]", "rd_rsp_data[248]", "rd_rsp_data[249]", "rd_rsp_data[250]", "rd_rsp_data[251]", "rd_rsp_data[252]", "rd_rsp_data[253]", "rd_rsp_data[254]"]
+reason = "bits 62 to 52 of each of the four page-table entries in a read beat are ignored by the walk, as the interface specification gives the entry format"
+
 # POWER
 [power]
 workload = "test=workload"
@@ -105,12 +111,6 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each into its own domain's reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "asynchronous reset inputs; in shift mode the synchronizers are scan flops like the rest"
 
 [[crossing]]
 scheme = "synchroniser"
