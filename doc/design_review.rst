@@ -8,7 +8,7 @@ timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Only faults that could be shown with a failing case are
 kept. DR-1 to DR-13 come from the first review of the plan, DR-14 to DR-19 from a
 second review of the revised plan, DR-20 to DR-27 were found while the
-specification was written, DR-28 came from the protocol models, and DR-29 from the first synthesis. The fixes are part of the Ratnapura-PTW specification
+specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, and DR-30 from the first routed runs. The fixes are part of the Ratnapura-PTW specification
 and the interface specification. A later change to the architecture gets the
 same review.
 
@@ -346,9 +346,24 @@ variant named beside a model is one that brings the fault back and must fail.
        sign-off level. The cell count at each value tried is in the run
        records.
      - first synthesis record, placement utilization in the floorplan check
+   * - DR-30
+     - serious
+     - At the bank-row outline (339.7 x 242.5 um) the placed block with its
+       clock tree left 1,431 gcell edges over capacity at global routing and
+       -537 ps of setup. M2 and M4 are blocked over the macros and M7 runs
+       north and south, so M6 is the only east-west layer over the bank rows,
+       and in the central channel's east half the upright walk-cache macros
+       fill 42 of its 44.7 um. The review's check of the crossbar buses over
+       the macro field had counted M6 without the power straps' share and
+       without the wires that end at bank channels.
+     - The outline grows 2.4% per side to 347.976 x 248.400 um, the M6 straps
+       narrow from 0.288 to 0.16 um (seven tracks to five each), and stacked
+       macros keep a 0.48 um gap for the pin at the seam. The starting
+       utilization falls to 58.7% of the free area, recorded as a miss.
+     - outline run record, router violations in the run table
 
 Checked and found sound in the same reviews: the port, descriptor and request
 bit budgets, the reversible set-index fold, the parity of fixed responses and
-walk completions, admission fairness among ports, the routing capacity for the
-crossbar buses over the macro field, the cycle from the SRAM read to the compare
-register (about 560 ps after the derated read), and the registered port budgets.
+walk completions, admission fairness among ports, the cycle from the SRAM read to the compare
+register, and the registered port budgets. The routing capacity over the macro
+field was found short in the routed runs (DR-30).

@@ -1196,7 +1196,7 @@ Ring edges are counted from the first ``ring_clk`` edge at which ``ring_rst_n``
 is sampled low.
 
 - The core domain keeps running. Lookups, walks and maintenance are not affected.
-- Frames on the ring are lost, and ``ring_out_valid`` is low from ring edge 3.
+- Frames on the ring are lost, and ``ring_out_valid`` is low from ring edge 4.
 - A register access in progress may or may not take effect, and it gets no
   response. The core side drops acknowledge once it sees request low or the ring
   domain in reset.

@@ -532,12 +532,27 @@ held data paths are bounded by a maximum delay of one ``clk`` period (0.9 ns)
 instead of being timed, because they are stable for at least two destination
 cycles before they are used.
 
-``clk`` enters on the south edge below one of the two middle south bank channels
-and rises through it to the central channel. A spine along the central channel
-feeds one branch up or down each bank channel, and the north strip's port flops
-are fed through the north bank channels. ``ring_clk`` enters on the west edge
-and feeds a small local tree at the west end. The clock-tree run gives the
-insertion delay and skew of both trees in the run records.
+``clk`` enters on the south edge within 10 um of the middle and runs north over
+the south bank row to the root buffer at the south side of the central channel.
+From there the tree builder balances all register clock pins to a skew bound of
+30 ps. It groups the sinks in clusters of at most 24 within 40 um and uses
+BUFx4, BUFx8 and BUFx12f buffers under a BUFx24 root. Clock wires are estimated
+on M5 while the tree is built and are routed on M5 and M6. Behind each of the
+202 clock gates the builder makes a branch of its own.
+
+The memories' clock pins are taken off before the tree is built, because the
+builder would otherwise give them a trunk far from their registers' branches.
+Afterwards each memory is hung on the clock net of the nearest clock gate,
+ahead of the gate and its branch. A memory's edge then comes about one gate and
+two buffer levels before that of the registers that feed it. This pays the
+memories' 50 ps hold on the 8,448 range-macro inputs without delay cells on most
+of them, and it gives the read data the same time on top.
+
+``ring_clk`` enters on the west edge at the central channel and feeds a small
+tree of its own at the west end. The insertion delay of both trees and the port
+registers' offset from their clock's mean arrival (Sizes and margins, Port
+budgets) are measured after the tree and in the sign-off run, and the README's
+targets table records them.
 
 Each reset input is synchronized in its own domain by ``ptw_reset_sync``, built
 from ``ptw_sync``. Both assertion and release act synchronously, because ASAP7's
@@ -580,10 +595,15 @@ Test
 The block has full scan. Every flop is a scan flop, and 32 chains keep each chain
 under about 1,000 flops. Chain 31 holds the ``ring_clk`` flops and chains 0 to 30
 the ``clk`` flops, so no chain mixes clocks. The RTL carries the scan ports with
-``scan_out`` tied low. The flow swaps in scan flops after the floorplan and
-stitches the chains by location after a first global placement, which keeps the
-scan connections short and limits hold repair in shift mode. Shift runs at
-100 MHz on both clocks.
+``scan_out`` tied low. The flow swaps in scan flops in the floorplan step and
+stitches the chains by location after the first global placement, in 10 um
+bands across the die taken in alternate directions, so that the scan
+connections stay short. After the clock tree each chain is restitched so that
+it visits its registers leaf net by leaf net, keeping its registers and its
+ports. Neighbours on a chain then mostly share a clock buffer, and the shift
+paths need hold cells only where a chain changes leaf. At the chosen outline
+that happens 3,502 times over the 32 chains. Shift runs at 100 MHz on both
+clocks.
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the ``ptw_clock_gate``
 wrapper, placed per pipeline stage, per bank and per walk slot. Their test enable
@@ -635,61 +655,76 @@ pins).
 Floorplan
 =========
 
-The outline is a 1.4:1 rectangle, wider than tall. It is fixed at RTL freeze
-from the first synthesis, so that the cells fill 62% of the core area left free
-by macros and halos. Its size is derived in Sizes and margins.
+The die is 347.976 x 248.400 um (86,437 um2, 1.4009:1), with a core margin of
+2.16 um on every side. The outline is frozen in the floorplan settings. Sizes
+and margins derives it and gives the reason it is larger than the macro field
+needs.
 
 - Banks 0 to 3 form the north row and banks 4 to 7 the south row, west to east.
-  The central channel between the rows holds the three crossbars, the admission
-  queues and arbiters, and the host arbiters.
-- Each bank is two macro columns with its logic channel between them. With
-  ``WAYS`` = 8 each column holds two macros one above the other. The left column
-  is mirrored (MY) and the right one is not (R0), so that both columns' pins face
-  the channel. Neighbouring banks abut along their pinless edges, and the macros
-  of a column stack without a gap.
+  The south row stands on the core's south edge and the north row under the
+  north strip. The central channel between the rows holds the three crossbars,
+  the admission queues and arbiters, and the host arbiters.
+- Each bank takes a quarter of the core width. It is two macro columns with its
+  logic channel between them, 19.41 um wide including the halos. With
+  ``WAYS`` = 8 each column holds two macros 0.48 um apart, because the router
+  cannot reach the pin next to the seam of two abutting macros without
+  touching the other one. The left column is mirrored (MY) and the right one
+  is not (R0), so that both columns' pins face the channel. Neighbouring banks abut along their pinless edges, and
+  the outer columns of banks 0, 3, 4 and 7 stand on the core edge.
 - The admission arbiters and the host arbiters sit together in the middle of the
   central channel. This splits every crossing into legs from the middle to a
   bank or a port (Sizes and margins).
-- The walk unit and its four walk-cache macros sit at the east end of the central
-  channel beside the read-link pins. They stand upright (R0 and MY, like the
-  bank macros) in the stretches of the channel between bank-channel mouths, so
-  that every bank channel keeps an open path into the central channel. The
-  central channel is therefore at least 44 um tall.
+- The walk unit and its four walk-cache macros sit at the east end of the
+  central channel beside the read-link pins. The macros stand upright, centred
+  in the channel's height, in the stretches between bank-channel mouths, so that
+  every bank channel keeps an open path into the central channel. Pair A's tag
+  (MY) and data (R0) face each other across a 6.48 um channel between the mouths
+  of the bank 2/6 and bank 3/7 channels. Pair B faces across the bank 3/7 mouth.
+  Its tag abuts pair A's data along the pinless edge, and its data stands east
+  of the mouth, about 16.5 um clear of the core edge for the read-link pins and
+  logic. The floorplan step stops if the pairs would reach into the bank 2/6
+  mouth.
 - The maintenance sequencer, the ring node and the register block sit at the
   west end of the central channel beside their pins.
-- The lookup ports' registers line the north edge in a strip above the north bank
-  row. Their request and response buses cross the north bank row on M5 and M7.
-  Crossbar buses run east and west on M4 and M6 in the central channel and on M6
-  over the banks. The floorplan script sets this bus plan, and the congestion map
-  checks it.
+- The lookup ports' registers line the north edge in a strip above the north
+  bank row.
+
+No bus is assigned to a layer. Signals route on M2 to M7 and clocks on M5 and
+M6. The macros block M1 to M4 and M7 runs north and south, so M6 is the only
+east-west layer over the bank rows and over the walk-cache macros in the east
+half of the central channel. The lookup buses cross the north bank row on M5 and
+M7. Routing congestion gathers where east-west wires must pass the macros
+(Sizes and margins, Outline).
 
 .. list-table:: Pins by edge
    :header-rows: 1
    :widths: 10 50 40
 
    * - edge
-     - pins, in order
+     - pins
      - layers
    * - north
-     - ``lk0`` to ``lk7`` west to east in the cluster's core order, each port
-       as one group of about 41 um (``req_valid``, ``req_ready``,
-       ``req_data``, ``rsp_valid``, ``rsp_data``)
-     - M5
+     - ``lk0`` to ``lk7`` west to east in the cluster's core order. Each port
+       is one group (``req_valid``, ``req_ready``, ``req_data``, ``rsp_valid``,
+       ``rsp_data``) in its eighth of the edge, 2 um in from each end of it
+       (about 39.5 um)
+     - M5, and M7 off the reserved tracks
    * - east
      - ``rd_link_up``, ``rd_req_*``, ``rd_rsp_*``, along the central channel's
        end
      - M4 and M6
    * - west
-     - ``mnt_*``, then ``ring_clk``, ``ring_rst_n``, ``ring_*``, along the
+     - ``mnt_*`` and ``ring_*`` with ``ring_clk`` and ``ring_rst_n``, along the
        central channel's end
      - M4 and M6
    * - south
-     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-     - M5
+     - ``clk`` and ``rst_n`` within 10 um of the middle. ``scan_en``,
+       ``scan_in`` and ``scan_out`` along the rest of the edge
+     - M5, and M7 off the reserved tracks
 
 East and west pins lie along the ends of the central channel, because the bank
-macros, which block M1 to M4, reach the rest of those edges. The north edge
-holds 1,112 signal pins in about 332 um, one every sixth M5 track on average.
+macros, which block M1 to M4, reach the rest of those edges. The north edge holds
+1,112 signal pins, 139 in each port's group.
 
 Layers
 ------
@@ -705,16 +740,63 @@ M8 and M9 carry power only.
 Power grid
 ==========
 
-- M1 and M2 follow the cell rails.
-- M5 straps run north and south and M6 straps east and west. Over the macros the
-  M5 straps land on the macros' M4 supply pins.
-- M7 holds only the via landings between M6 and M8, placed off the reserved
-  tracks. The M6 straps lie under the M8 straps at the same pitch so that each
-  landing is a short stack.
-- M8 and M9 form the mesh, and the M9 straps are the block's supply pins.
+The grid is a mesh on M8 and M9 over straps on M5 and M6, with the cell rails
+on M1 and M2. VDD and VSS alternate in every layer.
 
-The grid script sets strap widths and pitches, and the sign-off grid check and
-static IR analysis judge them. The IR budget is in Sizes and margins.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 22 36
+
+   * - layer
+     - runs
+     - width (um)
+     - pitch of a VDD and VSS pair (um)
+     - use
+   * - M1, M2
+     - along the rows
+     - 0.018
+     - 0.54
+     - cell rails, joined to the M5 straps
+   * - M5
+     - north and south
+     - 0.12
+     - 5.4
+     - straps, which land on the macros' M4 supply pins over the macros
+   * - M6
+     - east and west
+     - 0.16
+     - 5.4
+     - straps under the M8 straps, at the same offset
+   * - M7
+     -
+     -
+     -
+     - via landings between M6 and M8 only
+   * - M8
+     - east and west
+     - 1.2
+     - 5.4
+     - mesh
+   * - M9
+     - north and south
+     - 1.2
+     - 10.8
+     - mesh, and the block's supply pins
+
+Each M6 strap meets the M8 strap above it through single stacks of two vias.
+A stack stands on the first kept M7 track after a reserved one, every fourth
+track period (0.768 um) along the overlap, which keeps the vias at their spacing
+and the landing inside its track. The landing is drawn 0.128 um long along the
+track, because a single via's landing misses the M7 minimum area.
+
+The M6 straps are 0.16 um wide, not wider, because M6 is the only east-west
+signal layer over the bank rows. Each strap carries current only between
+neighbouring stacks 0.77 um apart, so its width hardly bears on the drop,
+while at 0.288 um a strap and its wide-metal spacing took seven tracks instead
+of five.
+
+The sign-off grid check and static IR analysis judge the grid. The IR budget is
+in Sizes and margins.
 
 Sizes and margins
 =================
@@ -722,74 +804,93 @@ Sizes and margins
 Outline
 -------
 
-The bank rows set the smallest width. A bank is two macro columns and one
-channel, and a row holds four banks abutting, with a 1 um halo at each end.
+The macro field sets the least outline. Its height is two bank rows of two
+46.8 um macros, a central channel that holds the walk-cache macros upright
+(42.0 um plus two 1.08 um halos, 44.16 um), the north strip and the core
+margins. The 1.4:1 ratio then gives the width, and each bank takes a quarter of
+it. That least outline is 339.714 x 242.460 um, with bank channels of 17.35 um
+and a central channel of 44.69 um.
 
-.. list-table::
+The least outline did not route. After placement and the clock tree, global
+routing left 3,566 overflow markers and -537 ps of setup slack. The overflow lay
+in the bank channels and in the east half of the central channel, where the
+upright walk-cache macros leave only M6 for east-west wires, as the bank rows do
+(Floorplan). A die 2.4% larger on each side left 212 overflow markers and routed
+to 193 violations. Most of them are on M6 where bank 2's channel meets the
+central channel, beside the west end of the walk-cache macros. We took that die
+as the outline. A separate repair step after routing reroutes the nets at the
+router's markers and repairs timing on extracted wires before the final
+database is written.
+
+.. list-table:: Chosen outline
    :header-rows: 1
    :widths: 60 20 20
 
    * - item
      - width (um)
      - height (um)
+   * - core margins, 2 x 2.16
+     - 4.32
+     - 4.32
    * - eight macro columns, 8 x 33.25
-     - 266.0
+     - 266.00
      -
-   * - four bank channels, 4 x 16 (next section)
-     - 64.0
+   * - four bank channels, 4 x 19.41 (next section)
+     - 77.66
      -
-   * - halos at the row ends
-     - 2.0
+   * - south bank row, 2 x 46.8 + 0.48
      -
-   * - south strip (clock entry, scan)
-     -
-     - 2.0
-   * - south bank row, two macros with 1 um halos, 2 x 46.8 + 2
-     -
-     - 95.6
+     - 94.08
    * - central channel
      -
-     - 40.0
-   * - north bank row
+     - 49.68
+   * - north bank row, 2 x 46.8 + 0.48
      -
-     - 95.6
-   * - north strip (port registers)
+     - 94.08
+   * - north strip
      -
-     - 4.0
-   * - outline
-     - 332.0
-     - 237.2
+     - 6.24
+   * - die
+     - 347.98
+     - 248.40
 
-The central channel holds the walk-cache macros upright (42.0 um tall plus
-halos) and the crossbar logic. The north strip needs about 2 um of rows for the port
-registers (about 140 scan flops per port in a 41 um group), and we keep 4 um for
-buffering.
+The outer macros stand on the core edge, and their halos there fall in the core
+margin. The central channel leaves 2.76 um of rows above and below the
+walk-cache halos. The north strip holds the lookup port registers and their port
+buffers. It is sized so that one scan flop and one buffer for each of the 1,112
+lookup pins fill a quarter of it, which gives 6.21 um (23 rows), and rounding
+the north row to the 0.048 um pin grid leaves 6.24 um.
 
-The macros and halos block about 55,700 um2 of the 78,750 um2 outline (52,600
-um2 of macros), which leaves about 23,000 um2. We estimate 85,000 cells at about
-0.15 um2 each, since about a quarter of them are scan flops of 0.36 um2. That is
-about 12,800 um2, which fills 56% of the free area, not 62%. The 62% needs about
-14,300 um2 of cells. The outline is therefore the larger of the 62% outline and
-332 x 237 um. If the first synthesis gives less cell area, the outline stays at
-the bank-row size, and the lower starting utilization is recorded as a miss with
-its figure. The macro sizes, the 1.4:1 ratio and the two rows leave no smaller
-outline. At 8 ways the first synthesis gave 95,381 cells and about 13,400 um2
-of cell area, 58% of this free area before scan flops and repair, so the
-outline is the bank-row size. A sweep of ``WAYS`` found 4 nearest 85,000 cells
-(82,208), but the bank rows keep their width at any ``WAYS``, and at 4 ways the
-cells would fill only about 25% of the same free area (DR-29). ``WAYS`` stays
-at 8. The run records give the counts.
+The macros (52,604 um2) and their halos block 55,542 um2 of the 83,880 um2
+core, and the 0.48 um gaps between stacked macros take 264 um2 more, which
+leaves 28,074 um2. The starting utilization counts the registers at the size of
+their scan twins, because the floorplan step swaps them in. At the chosen
+outline the cells (16,468 um2) fill 58.7% of the free area, or 52.5% before the
+swap. At the least outline they filled 67.4% (60.3% before the
+swap). The requirements ask for 62%, and an outline at 62% would lie between the
+two, closer to the one that did not route. We keep the larger die, so the
+starting utilization is a recorded miss. It stands in the sign-off pending list
+under starting-utilization.
+
+``WAYS`` stays at 8. The macro field keeps its width at any ``WAYS``, and at 4
+ways, the value nearest the 85,000-cell estimate at first synthesis (82,208
+cells), the cells would fill about a quarter of the free area (DR-29). The run
+records give the counts.
 
 Bank channel
 ------------
 
 Each channel holds its bank's input register, compare and select logic, the
 read-modify-write row and the hold buffers of the shared macro inputs. We
-estimate about 1,000 flops and 3,800 other cells per bank, about 680 um2. At 62%
-over the 93.6 um column height this needs about 12 um of rows. The tap-cell rule
-sets a larger floor, since rows under 14 um beside a macro get no taps. With a
-1 um halo on each pin edge, the channel is 16 um wide. The first placement gives
-each channel's utilization and the hold-buffer count in the run records.
+estimate about 1,000 flops and 3,800 other cells per bank, about 680 um2, which
+at 62% over the 93.6 um column height needs about 12 um of rows.
+
+The channel takes what the two macro columns leave of a bank's quarter of the
+core width, 85.91 - 2 x 33.25 = 19.41 um. The two 1.08 um halos leave rows
+17.25 um long, above the 14 um under which rows beside a macro get no tap
+cells. The floorplan step stops on a channel under 14 um. At the least outline
+the channel was 17.35 um. The extra width goes to routing, since the bank
+channels carried much of the overflow there.
 
 Timing after a macro read
 -------------------------
@@ -811,23 +912,25 @@ register (*n* + 4 to *n* + 5).
      - -240
    * - 5% OCV on a data path of about 600 ps
      - -30
-   * - skew between the macro clock pin and the capture flop
-     - -20
+   * - skew between the macro clock pin and the capture flop, taken as none
+     - 0
    * - capture flop setup (LVT, slow corner)
      - -20
    * - left for wire, 18-bit range compares and the match AND
-     - about 560
+     - about 580
 
-1,024 bits of read data go into the compares right beside the macro pins, so the
-wire share is small. The compare paths are the main users of the SLVT share,
-which is capped at 32% of cells.
+The macro's clock edge comes ahead of the capture flop's (Clocks and resets),
+which adds to this figure and is not counted. 1,024 bits of read data go into
+the compares right beside the macro pins, so the wire share is small. The
+compare paths are the main users of the SLVT share, which is capped at 32% of
+cells.
 
 Stage legs
 ----------
 
 With the arbiters in the middle of the central channel, every cycle between the
 north strip, the central channel and the banks is one leg. The distances below
-are Manhattan distances in the 332 x 237 um outline, and the wire delay assumes
+are Manhattan distances in the 348 x 248 um outline, and the wire delay assumes
 about 2 ps per um of buffered wire at the slow corner (estimate). Each cycle
 leaves about 750 ps for wire and logic after setup uncertainty, clock to output,
 setup and OCV.
@@ -841,36 +944,36 @@ setup and OCV.
      - wire ps
      - logic in the leg
    * - port register to admission queue (*n* to *n* + 1)
-     - 260
-     - 520
+     - 275
+     - 550
      - bank hash, queue write
    * - admission to port credit and ready (*n* + 2 to *n* + 3)
-     - 260
-     - 520
+     - 275
+     - 550
      - credit count, ready
    * - admission to guest bank input register (*n* + 2 to *n* + 3)
-     - 150
-     - 300
+     - 155
+     - 310
      - address select
    * - bank result to host arbiter (*n* + 6 to *n* + 7)
-     - 150
-     - 300
+     - 155
+     - 310
      - age matrix, round robin
    * - host arbiter to host bank input register (*n* + 7 to *n* + 8)
-     - 150
-     - 300
+     - 155
+     - 310
      - address select
    * - host bank to response crossbar (*n* + 11 to *n* + 12)
-     - 150
-     - 300
+     - 155
+     - 310
      - 16-to-8 select, walk-slot claim
    * - response crossbar to port response register (*n* + 12 to *n* + 13)
-     - 260
-     - 520
+     - 275
+     - 550
      - walk-completion select
 
 Host arbiters placed at their own banks would make bank 0 to bank 7 one leg of
-about 290 um plus the arbitration, within about 20 ps of the period. The middle
+about 310 um plus the arbitration, about 20 ps over the period. The middle
 placement halves it. Walk completions cross from the east end to the north strip
 in two registered legs of the response crossbar, which the walk parity allows.
 The first placement gives the slack of each leg in the run records.
@@ -900,21 +1003,46 @@ Every port path crosses one flop and its buffers.
      - 2.0 ns
      - 2.97 ns
 
-An output pays the clock insertion delay and the flop's clock to output out of
-its share. With an insertion delay of 200 ps and 60 ps clock to output, a lookup
-output keeps about 160 ps for its buffer and the short wire to the pin, so the
-port flops sit within about 20 um of their pins. Inputs gain the insertion delay.
+The outside delays count from the mean clock arrival at the registers of the
+port's clock, which the constraints take from the built tree, so no port pays
+the insertion delay. An output loses time where its flop clocks later than that
+mean, and an input where its flop clocks earlier.
 ``mnt_rsp_ready``, the one input that passes one gate before its flop, has the
 maintenance link's 473 ps.
 
 Hold at the macros
 ------------------
 
-The macros' derated hold of 55 ps, plus 8 ps of hold uncertainty, is met by
-delay on the shared input nets at the fast corner. At two to three buffers per
-net this is about 6,000 cells (estimate), counted in the cell estimate and in the
-channel width. Shift mode adds hold repair on the scan connections, which the
-stitching by location keeps short.
+The macros ask for 50 ps of hold on every input, 55 ps after the derate, and the
+fast corner adds 8 ps of hold uncertainty. The memories' early clock edge pays
+most of it (Clocks and resets). Hold repair after the tree works to a 4 ps
+margin and may use the kit's delay cells (HB1xp67 to HB4xp67), which the cell
+choice otherwise bars, because one delay cell does the work of several buffers.
+
+Shift paths are timed in the functional clock, so they get hold repair too. A
+scan input takes the previous register's output with no logic between, and
+restitching the chains by clock leaf (Test) keeps most such pairs on one leaf
+buffer.
+
+.. list-table:: Hold cells added after the tree
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - flow
+     - outline (um)
+     - hold cells
+   * - memories behind the gates, chains by location only
+     - 339.7 x 242.5
+     - 16,177
+   * - memories ahead of the gates, chains by clock leaf
+     - 339.7 x 242.5
+     - 9,920
+   * - memories ahead of the gates, chains by clock leaf
+     - 347.98 x 248.40
+     - 9,804
+
+The first two rows come from the run record Memory clocks ahead of the clock
+gates, and scan order by clock leaf.
 
 IR budget
 ---------
@@ -957,7 +1085,7 @@ cluster top budgets its own drop to those pins.
      - 112
 
 A bank's four macros draw 8.0 mW by the requirements' figure and 12.5 mW by
-Liberty's, within about 7,900 um2, and the banks are the densest load of the
+Liberty's, within about 8,000 um2, and the banks are the densest load of the
 block. Sign-off adds any macro power stated in its settings on top of Liberty's,
 so we state none. The drop from Liberty's higher figure then bounds the drop at
 the requirements' figure. Both rest on the typical-only macro model and are
