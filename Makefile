@@ -25,14 +25,18 @@ include scripts/layout_checks.mk
 STAMP_SYNTH = $(filter-out THREADS=%,$(SYNTH))
 STAMP_PNR = $(filter-out THREADS=% -threads $(THREADS),$(PNR))
 
-FLOW_COMMON = flow/setup.tcl flow/settings/setup.tcl $(SDC_FUNC) $(PNR_TOOL_FILES)
+FLOW_COMMON = flow/setup.tcl flow/settings/setup.tcl $(SDC_FUNC)
 FLOORPLAN_FILES = $(FLOW_COMMON) flow/floorplan.tcl flow/settings/floorplan.tcl flow/tracks.tcl flow/pdn.tcl \
-                  flow/pins.tcl flow/scan.tcl
-PLACE_FILES = $(FLOW_COMMON) flow/place.tcl flow/settings/place.tcl flow/scan.tcl
-CTS_FILES = $(FLOW_COMMON) flow/cts.tcl flow/settings/cts.tcl flow/eco.tcl
-ROUTE_FILES = $(FLOW_COMMON) flow/route.tcl flow/settings/route.tcl flow/eco.tcl
-REPAIR_FILES = $(FLOW_COMMON) flow/repair.tcl flow/settings/route.tcl flow/eco.tcl flow/markers.tcl
-FINAL_FILES = $(FLOW_COMMON) flow/final.tcl flow/eco.tcl flow/settings/route.tcl scripts/layout_image.tcl
+                  flow/pins.tcl flow/scan.tcl $(call PNR_HOOKS,before_floorplan after_floorplan)
+PLACE_FILES = $(FLOW_COMMON) flow/place.tcl flow/settings/place.tcl flow/scan.tcl \
+              $(call PNR_HOOKS,before_place after_place)
+CTS_FILES = $(FLOW_COMMON) flow/cts.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/eco.tcl flow/scan.tcl \
+            $(call PNR_HOOKS,before_cts cts_args after_cts)
+ROUTE_FILES = $(FLOW_COMMON) flow/route.tcl flow/settings/route.tcl flow/eco.tcl \
+              $(call PNR_HOOKS,before_route after_detailed_route after_route)
+REPAIR_FILES = $(FLOW_COMMON) flow/repair.tcl flow/settings/route.tcl flow/eco.tcl flow/markers.tcl \
+               $(call PNR_HOOKS,after_detailed_route routed_repair)
+FINAL_FILES = $(FLOW_COMMON) flow/final.tcl flow/eco.tcl scripts/layout_image.tcl $(call PNR_HOOKS,after_final)
 
 .PHONY: all synth floorplan place cts route repair final views check-floorplan check-floorplan-bad early equivalence clean FORCE
 all: place
