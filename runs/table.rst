@@ -4,7 +4,8 @@ Runs of the block flow
 Slacks at the slow corner (setup) and fast corner (hold) in the functional
 mode, on the placement estimate up to the tree and on global routes after.
 Overflow counts the tracks by which gcell edges exceed the adjusted capacity
-at global route (no edge lacked a free track in any run listed). Cells exclude
+at global route (no edge lacked a free track in any run listed). The repair
+row gives the router's own extraction after its repair rounds. Cells exclude
 fill. Core area includes the macros.
 
 ==============================  ============  ========  ========  =========  =========  ==========  ========  ===========
@@ -20,4 +21,13 @@ mouth blockages (rejected)      clock tree    +1.6      0         +3.8       1,7
 layer adjustment (rejected)     global route  --        --        --         fails      --          131,405   79,845
 larger outline (trial)          clock tree    +0.5      0         +4.2       285        --          134,008   83,880
 larger outline (trial)          route         -147.1    -14.2     -33.2      272        131         134,453   83,880
+memory clocks, scan order       clock tree    +7.5      0         +4.7       --         --          124,168   79,845
+memory clocks, scan order       route         -537.4    --        -73.5      1,458      stopped     124,168   79,845
+outline 348.0 x 248.4           clock tree    +4.0      0         +7.3       --         --          122,650   83,880
+outline 348.0 x 248.4           route         -162.3    -31.3     -22.6      215        193         --        83,880
+M6 straps 0.16 um               route         -187.5    --        -17.8      16         28          --        83,880
+outline 352.0 x 251.4 (trial)   route         -143.0    --        -22.2      174        24          122,166   85,887
+macro gap 0.48 um               clock tree    +5.9      0         +7.3       --         --          121,878   83,880
+macro gap 0.48 um               global route  -207.2    -22.5     -33.9      139        --          122,164   83,880
+macro gap 0.48 um               repair        +2.8      0         +2.1       --         0           --        83,880
 ==============================  ============  ========  ========  =========  =========  ==========  ========  ===========
