@@ -177,11 +177,29 @@ proc restitch_by_clock_leaf {placed_chains chain_file} {
     }
     set port [[block] findBTerm "scan_out\[$chain\]"]
     $port disconnect
-    $port connect $previous
+    buffer_to_port $port $previous
   }
   close $out
   remove_unloaded_buffers
+  global_connect
   puts "Scan: chains restitched by clock leaf, $changes leaf changes"
+}
+
+# Each scan output gets a buffer of its own beside its pin, so that no
+# register drives a port directly.
+proc buffer_to_port {port net} {
+  set name [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::port_buffer] "${name}_buffer"]
+  set out [odb::dbNet_create [block] "${name}_buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $port connect $out
+  set box [$port getBBox]
+  set core [[block] getCoreArea]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 # Buffers that fed a scan input alone are left without loads.

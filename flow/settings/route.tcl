@@ -11,5 +11,5 @@ set route_iterations 64
 
 # REPAIR ON THE ROUTED DATABASE
 set repair_setup_margin 0
-set repair_hold_margin 2
+set repair_hold_margin 8
 set repair_rounds 3
