@@ -602,8 +602,9 @@ connections stay short. After the clock tree each chain is restitched so that
 it visits its registers leaf net by leaf net, keeping its registers and its
 ports. Neighbours on a chain then mostly share a clock buffer, and the shift
 paths need hold cells only where a chain changes leaf. At the chosen outline
-that happens 3,502 times over the 32 chains. Shift runs at 100 MHz on both
-clocks.
+that happens 3,654 times over the 32 chains. Each ``scan_out`` pin gets a
+buffer of its own, so that no chain's last register drives a port. Shift runs
+at 100 MHz on both clocks.
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the ``ptw_clock_gate``
 wrapper, placed per pipeline stage, per bank and per walk slot. Their test enable
