@@ -109,7 +109,7 @@ $(BUILD)/6_final.gds: $(BUILD)/final.stamp
 	$(PNR) flow/final.tcl > $(BUILD)/6_final.log 2>&1 || { tail -20 $(BUILD)/6_final.log; exit 1; }
 	$(KLAYOUT) -r scripts/merge_gds.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ > $(BUILD)/6_gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/6_gds.log; exit 1; }
-	IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$(BUILD)/layout.png IMAGE_LAYERS="M4 M5 M6 M7" IMAGE_WIDTH=1400 \
+	IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$(BUILD)/layout.png IMAGE_LAYERS="M4 M5 M6 M7" IMAGE_WIDTH=800 \
 	  $(OPENROAD) scripts/layout_image.tcl \
 	  > $(BUILD)/6_image.log 2>&1 || { tail -20 $(BUILD)/6_image.log; exit 1; }
 

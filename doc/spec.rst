@@ -657,9 +657,9 @@ Floorplan
 =========
 
 The die is 347.976 x 248.400 um (86,437 um2, 1.4009:1), with a core margin of
-2.16 um on every side. The outline is frozen in the floorplan settings. Sizes
-and margins derives it and gives the reason it is larger than the macro field
-needs.
+2.16 um on every side. The outline is frozen in the floorplan settings.
+Sizes and margins derives it and gives the reason it is larger than the macro
+field needs. The RTL is frozen at commit 3d9311e, the last that changed it.
 
 - Banks 0 to 3 form the north row and banks 4 to 7 the south row, west to east.
   The south row stands on the core's south edge and the north row under the
