@@ -92,3 +92,15 @@ max = 0
 [[goal]]
 figure = "bench_bank_pairs_measured"
 min = 64
+
+# OUTLINE
+# 62% starting utilization of the area left free by macros and halos, at 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 84950
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.395
+max = 1.405
