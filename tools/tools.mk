@@ -8,7 +8,8 @@ SYNTH_TOOL_FILES = tools/synth.tcl
 # PLACE AND ROUTE
 PNR_ENV = FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(SDC_FUNC) \
           FLOW_HOOKS=tools/hooks THREADS=$(THREADS)
-PNR = $(PNR_ENV) laypnr -threads $(THREADS) -no_splash -exit
+PNR_COMMAND = laypnr -threads $(THREADS) -no_splash -exit
+PNR = $(PNR_ENV) $(PNR_COMMAND)
 # The hooks that a stage sources, by hook name.
 PNR_HOOKS = $(wildcard $(addprefix tools/hooks/,$(addsuffix .tcl,after_load $(1))))
 
