@@ -36,7 +36,8 @@ ROUTE_FILES = $(FLOW_COMMON) flow/route.tcl flow/settings/route.tcl flow/eco.tcl
               $(call PNR_HOOKS,before_route after_detailed_route after_route)
 REPAIR_FILES = $(FLOW_COMMON) flow/repair.tcl flow/settings/route.tcl flow/eco.tcl flow/markers.tcl \
                $(call PNR_HOOKS,after_detailed_route routed_repair)
-FINAL_FILES = $(FLOW_COMMON) flow/final.tcl flow/eco.tcl scripts/layout_image.tcl $(call PNR_HOOKS,after_final)
+FINAL_FILES = $(FLOW_COMMON) flow/final.tcl flow/final_timing.tcl flow/eco.tcl scripts/layout_image.tcl $(SDC_SHIFT) \
+              $(call PNR_HOOKS,after_final)
 
 .PHONY: all synth floorplan place cts route repair final views check-floorplan check-floorplan-bad early equivalence clean FORCE
 all: place
@@ -107,6 +108,11 @@ $(BUILD)/5_1_repair.odb: $(BUILD)/repair.stamp
 final: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(BUILD)/final.stamp
 	$(PNR) flow/final.tcl > $(BUILD)/6_final.log 2>&1 || { tail -20 $(BUILD)/6_final.log; exit 1; }
+	for mode in func shift; do \
+	  FLOW_MODE=$$mode $(PNR_ENV) FLOW_SDC=constraints/ptw_$$mode.sdc $(PNR_COMMAND) \
+	    flow/final_timing.tcl > $(BUILD)/6_final_$$mode.log 2>&1 || { tail -20 $(BUILD)/6_final_$$mode.log; exit 1; }; \
+	  grep '^Gate\|^Final' $(BUILD)/6_final_$$mode.log; \
+	done
 	$(KLAYOUT) -r scripts/merge_gds.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ > $(BUILD)/6_gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/6_gds.log; exit 1; }
 	IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$(BUILD)/layout.png IMAGE_LAYERS="M4 M5 M6 M7" IMAGE_WIDTH=800 \

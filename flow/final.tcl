@@ -14,16 +14,6 @@ report_stage 6_final
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# GATES
-# Shift paths are timed in the functional clock here too, as in repair.
-unset_case_analysis [get_ports scan_en]
-set setup_slack [worst_slack -max -corner slow]
-set hold_slack [worst_slack -min -corner fast]
-puts [format "Final: setup %.1f ps at slow, hold %.1f ps at fast" $setup_slack $hold_slack]
-require_clean setup-slack [expr {$setup_slack < 0}] "negative setup slack at the slow corner"
-require_clean hold-slack [expr {$hold_slack < 0}] "negative hold slack at the fast corner"
-set_case_analysis 0 [get_ports scan_en]
-
 run_hook after_final
 write_def [file join $build_dir 6_final.def]
 write_verilog [file join $build_dir 6_final.v]

@@ -28,11 +28,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 report_stage 5_global_route
 require_clean routing [count_markers $congestion_report "no overflow"] "global-route overflow markers"
-set setup_slack [worst_slack -max -corner slow]
-set hold_slack [worst_slack -min -corner fast]
-puts [format "Global route: setup %.1f ps at slow, hold %.1f ps at fast" $setup_slack $hold_slack]
-require_clean setup-slack [expr {$setup_slack < 0}] "negative setup slack on global routes"
-require_clean hold-slack [expr {$hold_slack < 0}] "negative hold slack on global routes"
+# Slack on global routes is read, not gated, since the repair on extracted
+# wires comes after it. The final stage gates setup and hold.
+puts [format "Global route: setup %.1f ps at slow, hold %.1f ps at fast" \
+        [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
 # DETAILED ROUTE
 set drc_report [file join $build_dir 5_route_drc.rpt]
