@@ -3,7 +3,7 @@ set target_utilization 0.62
 set aspect_ratio 1.4
 set core_margin 2.16
 # Die width and height in um once the outline is frozen; empty derives them.
-set frozen_die {348.0 248.6}
+set frozen_die {344.736 246.24}
 
 # MACRO FIELD
 set macro_halo 1.08
