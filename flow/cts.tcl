@@ -22,9 +22,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$cts_tool_args
 attach_macro_clocks $macro_clocks
 
-# SCAN ORDER
-restitch_by_clock_leaf [file join $build_dir 3_scan_chains.txt] [file join $build_dir 4_scan_chains.txt]
-
 # TIMING AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, so the
 # constraints are read again once the tree stands.
@@ -33,6 +30,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# PORT REGISTERS AT THE MEAN
+balance_port_clocks $port_clock_target $port_clock_lowest
+estimate_parasitics -placement
+
+# SCAN ORDER
+restitch_by_clock_leaf [file join $build_dir 3_scan_chains.txt] [file join $build_dir 4_scan_chains.txt]
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -126,3 +126,139 @@ proc illegal_macros {} {
   }
   return $bad
 }
+
+# CLOCK ARRIVALS
+# The timer names instances without the database's escapes.
+proc timer_name {inst} { string map {\\ {}} [$inst getName] }
+
+# Midway between the early and the late rising edge, as the port budgets
+# take it.
+proc clock_arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} { return "" }
+  expr {($early + $late) / 2.0}
+}
+
+# Mean register arrival by clock, memories left out, and each register's
+# clock and arrival.
+proc register_arrivals {} {
+  set means {}
+  set registers {}
+  foreach clock [all_clocks] {
+    set values {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      if {[get_property [$pin instance] ref_name] in [list $::range_macro $::cache_macro]} continue
+      set time [clock_arrival $pin]
+      if {$time eq ""} continue
+      lappend values $time
+      dict set registers [get_full_name [$pin instance]] [list [get_name $clock] $time]
+    }
+    if {[llength $values]} { dict set means [get_name $clock] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] }
+  }
+  return [list $means $registers]
+}
+
+# PORT REGISTER CLOCKS
+# The port budgets count from the mean register arrival, so the registers at
+# the ports must sit near it. The tree builder knows nothing of ports, and
+# the registers behind the lookup and link port gates came out up to 50 ps
+# late, which the inputs then paid in hold cells. Each clock gate that
+# drives port registers is moved up its tree by as many buffers as bring
+# its registers nearest the mean.
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_name $port]
+    if {[string match scan_* $name] || [string match *rst_n $name] || [llength [get_clocks -quiet $name]]} continue
+    lappend inputs $port
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_name $port]]} { lappend outputs $port }
+  }
+  set found {}
+  foreach cell [get_fanout -from $inputs -endpoints_only -only_cells] { dict set found [get_full_name $cell] 1 }
+  foreach cell [get_fanin -to $outputs -startpoints_only -only_cells] { dict set found [get_full_name $cell] 1 }
+  return [dict keys $found]
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# The clock gate above a register, through buffers only.
+proc gate_above {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && $net ne ""} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} { return "" }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} { return $cell }
+    if {![regexp {^(BUF|INV)} $master]} { return "" }
+    set net [[$cell findITerm A] getNet]
+  }
+  return ""
+}
+
+# Nets up the tree from a clock pin, each with the arrival at its driver.
+proc nets_above {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && $net ne ""} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    if {![string match BUF* [[$cell getMaster] getName]]} break
+    set time [clock_arrival [get_pins "[$cell getName]/Y"]]
+    if {$time eq ""} break
+    lappend chain [list $net $time]
+    set net [[$cell findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc balance_port_clocks {target lowest} {
+  lassign [register_arrivals] means registers
+  set groups {}
+  foreach name [port_registers] {
+    if {![dict exists $registers $name]} continue
+    set inst [[block] findInst $name]
+    set gate [gate_above $inst]
+    if {$gate eq ""} continue
+    lassign [dict get $registers $name] clock time
+    dict lappend groups [$gate getName] [expr {$time - [dict get $means $clock]}]
+  }
+  set moved 0
+  dict for {name offsets} $groups {
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    set earliest [tcl::mathfunc::min {*}$offsets]
+    set gate [[block] findInst $name]
+    set pin [$gate findITerm CLK]
+    set chain [nets_above $pin]
+    if {[llength $chain] < 2} continue
+    set here [lindex $chain 0 1]
+    set best 0
+    set best_error [expr {abs($offset - $target)}]
+    for {set level 1} {$level < [llength $chain]} {incr level} {
+      set shift [expr {$here - [lindex $chain $level 1]}]
+      if {$earliest - $shift < $lowest} break
+      set error [expr {abs($offset - $shift - $target)}]
+      if {$error < $best_error} {
+        set best $level
+        set best_error $error
+      }
+    }
+    if {$best == 0} continue
+    $pin disconnect
+    $pin connect [lindex $chain $best 0]
+    incr moved
+    puts [format "Clocks: %s %d port registers at %+.1f ps, moved up %d buffers (%+.1f ps)" $name \
+            [llength $offsets] $offset $best [expr {$here - [lindex $chain $best 1]}]]
+  }
+  puts "Clocks: $moved port register gates moved up their tree"
+}

@@ -146,7 +146,31 @@ proc release_port {port} {
 # RESTITCH BY CLOCK LEAF
 # After the tree stands, each chain keeps its registers but visits them leaf
 # net by leaf net. Neighbours in a chain then share a clock buffer, so the
-# shift paths need hold cells only where the chain changes leaf.
+# shift paths need hold cells only where the chain changes leaf. A chain's
+# first and last registers are port registers of scan_in and scan_out, so
+# the chain starts and ends on the leaves whose arrival lies nearest their
+# clock's mean.
+proc leaf_offset {group means registers} {
+  set name [timer_name [lindex $group 0]]
+  if {![dict exists $registers $name]} { error "no clock arrival at [[lindex $group 0] getName]" }
+  lassign [dict get $registers $name] clock time
+  return [expr {abs($time - [dict get $means $clock])}]
+}
+
+proc order_leaves {leaves means registers} {
+  set scored {}
+  dict for {leaf group} $leaves { lappend scored [list $leaf [leaf_offset $group $means $registers]] }
+  set scored [lsort -real -index 1 $scored]
+  set first [lindex $scored 0 0]
+  set last [lindex $scored 1 0]
+  set ordered [dict get $leaves $first]
+  dict for {leaf group} $leaves {
+    if {$leaf ne $first && $leaf ne $last} { lappend ordered {*}$group }
+  }
+  if {$last ne ""} { lappend ordered {*}[dict get $leaves $last] }
+  return $ordered
+}
+
 proc restitch_by_clock_leaf {placed_chains chain_file} {
   set channel [open $placed_chains]
   set chains {}
@@ -158,13 +182,13 @@ proc restitch_by_clock_leaf {placed_chains chain_file} {
   }
   close $channel
 
+  lassign [register_arrivals] means registers
   set out [open $chain_file w]
   set changes 0
   dict for {chain members} $chains {
     set leaves {}
     foreach inst $members { dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst }
-    set ordered {}
-    dict for {leaf group} $leaves { lappend ordered {*}$group }
+    set ordered [order_leaves $leaves $means $registers]
     set ordered [end_off_synchronizer $ordered $::scan_sync_pattern]
     incr changes [expr {[dict size $leaves] - 1}]
 

@@ -7,7 +7,7 @@ LAYOUT_SPEF ?=
 CLOCK_CORNER ?= slow
 LAYOUT_BAD ?= $(BUILD)/layout_bad
 
-.PHONY: check-vt check-utilization check-tracks clock-report layout-checks-bad
+.PHONY: check-vt check-utilization check-tracks clock-report hold-report layout-checks-bad
 
 check-vt:
 	CHECK_DEF=$(LAYOUT_DEF) $(OPENROAD) scripts/check_vt_mix.tcl
@@ -23,6 +23,11 @@ check-tracks:
 
 clock-report:
 	CHECK_DEF=$(LAYOUT_DEF) CHECK_SPEF=$(LAYOUT_SPEF) CORNER=$(CLOCK_CORNER) $(OPENROAD) scripts/clock_report.tcl
+
+# The layout databases are the router's own, so this report runs there.
+HOLD_ODB ?= $(BUILD)/6_final.odb
+hold-report:
+	CHECK_ODB=$(HOLD_ODB) $(PNR_ENV) $(PNR_COMMAND) scripts/hold_report.tcl
 
 # BAD CASES
 # $(call layout_bad,case,source DEF,check script,failures expected)

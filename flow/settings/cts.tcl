@@ -2,9 +2,13 @@
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
-set clock_cluster_size 24
-set clock_cluster_diameter 40
+set clock_cluster_size 32
+set clock_cluster_diameter 50
 set clock_max_skew 30
+# Port register gates are moved up the tree to bring their registers this
+# far from the clock's mean arrival, and none earlier than the lowest.
+set port_clock_target -5
+set port_clock_lowest -30
 
 # REPAIR
 set setup_margin 0
