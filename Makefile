@@ -36,7 +36,8 @@ ROUTE_FILES = $(FLOW_COMMON) flow/route.tcl flow/settings/route.tcl flow/eco.tcl
               $(call PNR_HOOKS,before_route after_detailed_route after_route)
 REPAIR_FILES = $(FLOW_COMMON) flow/repair.tcl flow/settings/route.tcl flow/eco.tcl flow/markers.tcl \
                $(call PNR_HOOKS,after_detailed_route routed_repair)
-FINAL_FILES = $(FLOW_COMMON) flow/final.tcl flow/final_timing.tcl flow/eco.tcl scripts/layout_image.tcl $(SDC_SHIFT) \
+FINAL_FILES = $(FLOW_COMMON) flow/final.tcl flow/final_timing.tcl flow/eco.tcl scripts/layout_image.tcl \
+              scripts/floorplan_image.py $(SDC_SHIFT) \
               $(call PNR_HOOKS,after_final)
 
 .PHONY: all synth floorplan place cts route repair final views check-floorplan check-floorplan-bad early equivalence clean FORCE
@@ -118,6 +119,8 @@ $(BUILD)/6_final.gds: $(BUILD)/final.stamp
 	IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$(BUILD)/layout.png IMAGE_LAYERS="M4 M5 M6 M7" IMAGE_WIDTH=800 \
 	  $(OPENROAD) scripts/layout_image.tcl \
 	  > $(BUILD)/6_image.log 2>&1 || { tail -20 $(BUILD)/6_image.log; exit 1; }
+	IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$(BUILD)/floorplan.png IMAGE_WIDTH=700 \
+	  IMAGE_LEFS="$(shell tclsh scripts/kit_files.tcl cell_lefs macro_lefs)" python3 scripts/floorplan_image.py
 
 # HAND-OFF VIEWS
 # Each corner's timing view is written in a session of its own.

@@ -50,14 +50,16 @@ flow_step early-signoff-placed signoff run signoff/ptw.toml --early build/flow/3
 flow_step clock-tree make cts THREADS=$threads
 flow_step routing make route THREADS=$threads
 flow_step early-signoff-routed signoff run signoff/ptw.toml --early build/flow/5_route.def --out build/signoff/ci-early-routed -j 4
+flow_step repair-and-final make final THREADS=$threads
 flow_step equivalence make equivalence THREADS=$threads
 
-# OWN CHECKS ON THE ROUTED BLOCK
-step reserved-tracks make check-tracks LAYOUT_DEF=build/flow/5_route.def THREADS=$threads
-step vt-mix make check-vt LAYOUT_DEF=build/flow/5_route.def THREADS=$threads
-step layout-checks-bad-cases make layout-checks-bad LAYOUT_DEF=build/flow/5_route.def THREADS=$threads
-step scan-shift make scan-shift SCAN_NETLIST=build/flow/5_route.v
-step scan-shift-bad-case make scan-shift-bad SCAN_NETLIST=build/flow/5_route.v
+# OWN CHECKS ON THE FINAL BLOCK
+step reserved-tracks make check-tracks LAYOUT_DEF=build/flow/6_final.def THREADS=$threads
+step vt-mix make check-vt LAYOUT_DEF=build/flow/6_final.def THREADS=$threads
+step utilization make check-utilization LAYOUT_DEF=build/flow/6_final.def THREADS=$threads
+step layout-checks-bad-cases make layout-checks-bad LAYOUT_DEF=build/flow/6_final.def THREADS=$threads
+step scan-shift make scan-shift SCAN_NETLIST=build/flow/6_final.v
+step scan-shift-bad-case make scan-shift-bad SCAN_NETLIST=build/flow/6_final.v
 step four-state make four-state
 step four-state-bad-case make four-state-bad
 
