@@ -222,43 +222,114 @@ proc nets_above {iterm} {
   return $chain
 }
 
-proc balance_port_clocks {target lowest} {
+proc group_offset {pins mean} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [clock_arrival $pin] - $mean}] }
+  expr {$sum / [llength $pins]}
+}
+
+# Each step up is measured on new estimates rather than foretold, since the
+# wire from the higher net to the gate is not known before it is made.
+proc balance_port_clocks {target lowest tolerance} {
   lassign [register_arrivals] means registers
+  set clocks {}
   set groups {}
   foreach name [port_registers] {
     if {![dict exists $registers $name]} continue
     set inst [[block] findInst $name]
     set gate [gate_above $inst]
     if {$gate eq ""} continue
-    lassign [dict get $registers $name] clock time
-    dict lappend groups [$gate getName] [expr {$time - [dict get $means $clock]}]
+    dict set clocks [$gate getName] [lindex [dict get $registers $name] 0]
+    dict lappend groups [$gate getName] [get_pins "[$inst getName]/CLK"]
   }
   set moved 0
-  dict for {name offsets} $groups {
-    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
-    set earliest [tcl::mathfunc::min {*}$offsets]
+  dict for {name pins} $groups {
+    set mean [dict get $means [dict get $clocks $name]]
     set gate [[block] findInst $name]
     set pin [$gate findITerm CLK]
     set chain [nets_above $pin]
-    if {[llength $chain] < 2} continue
-    set here [lindex $chain 0 1]
-    set best 0
-    set best_error [expr {abs($offset - $target)}]
-    for {set level 1} {$level < [llength $chain]} {incr level} {
-      set shift [expr {$here - [lindex $chain $level 1]}]
-      if {$earliest - $shift < $lowest} break
-      set error [expr {abs($offset - $shift - $target)}]
-      if {$error < $best_error} {
-        set best $level
-        set best_error $error
+    set start [group_offset $pins $mean]
+    set offset $start
+    set level 0
+    while {$offset > $target + $tolerance && $level + 1 < [llength $chain]} {
+      $pin disconnect
+      $pin connect [lindex $chain $level+1 0]
+      estimate_parasitics -placement
+      set next [group_offset $pins $mean]
+      if {$next < $lowest} {
+        $pin disconnect
+        $pin connect [lindex $chain $level 0]
+        estimate_parasitics -placement
+        break
       }
+      incr level
+      set offset $next
     }
-    if {$best == 0} continue
-    $pin disconnect
-    $pin connect [lindex $chain $best 0]
+    if {$offset > $target + $tolerance} {
+      set offset [move_to_nearby_net $gate $pins $mean $offset $target $tolerance $lowest]
+    }
+    if {$offset == $start} continue
     incr moved
-    puts [format "Clocks: %s %d port registers at %+.1f ps, moved up %d buffers (%+.1f ps)" $name \
-            [llength $offsets] $offset $best [expr {$here - [lindex $chain $best 1]}]]
+    puts [format "Clocks: %s %d port registers from %+.1f to %+.1f ps, now on %s" $name \
+            [llength $pins] $start $offset [[$pin getNet] getName]]
   }
   puts "Clocks: $moved port register gates moved up their tree"
+}
+
+# Where one buffer up is too far, the gate moves to the nearest ungated net
+# of its tree whose driver comes early enough by as much as it must gain.
+proc ungated_clock_nets {clock} {
+  set nets {}
+  foreach inst [[block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || $net eq ""} continue
+    if {[gate_above_net [[$inst findITerm A] getNet]] ne ""} continue
+    set pin [get_pins "[$inst getName]/Y"]
+    if {[get_name [lindex [get_property $pin clocks] 0]] ne $clock} continue
+    set time [clock_arrival $pin]
+    if {$time eq ""} continue
+    lassign [$inst getLocation] x y
+    lappend nets [list $net $time $x $y]
+  }
+  return $nets
+}
+
+proc gate_above_net {net} {
+  while {$net ne "NULL" && $net ne ""} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} { return "" }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} { return $cell }
+    if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} { return "" }
+    set net [[$cell findITerm A] getNet]
+  }
+  return ""
+}
+
+proc move_to_nearby_net {gate pins mean offset target tolerance lowest} {
+  set pin [$gate findITerm CLK]
+  set home [$pin getNet]
+  set here [clock_arrival [get_pins "[$gate getName]/CLK"]]
+  set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
+  set wanted [expr {$here - ($offset - $target)}]
+  lassign [$gate getLocation] gx gy
+  set candidates {}
+  foreach entry [ungated_clock_nets $clock] {
+    lassign $entry net time x y
+    if {$net eq $home || $time > $wanted || $time < $wanted - 20} continue
+    lappend candidates [list $net [expr {abs($x - $gx) + abs($y - $gy)}]]
+  }
+  foreach candidate [lrange [lsort -integer -index 1 $candidates] 0 3] {
+    $pin disconnect
+    $pin connect [lindex $candidate 0]
+    estimate_parasitics -placement
+    set next [group_offset $pins $mean]
+    if {$next >= $lowest && $next <= $target + $tolerance} { return $next }
+  }
+  $pin disconnect
+  $pin connect $home
+  estimate_parasitics -placement
+  return $offset
 }

@@ -5,10 +5,13 @@ set clock_wire_layer M5
 set clock_cluster_size 32
 set clock_cluster_diameter 50
 set clock_max_skew 30
-# Port register gates are moved up the tree to bring their registers this
-# far from the clock's mean arrival, and none earlier than the lowest.
+# Port register gates are moved up the tree while their registers lie more
+# than the tolerance after the target, and never below the lowest. The
+# flow's arrivals are midpoints over both corners, which read about 0.8 of
+# the slow corner's offsets.
 set port_clock_target -5
-set port_clock_lowest -30
+set port_clock_tolerance 8
+set port_clock_lowest -25
 
 # REPAIR
 set setup_margin 0
