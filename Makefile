@@ -2,6 +2,8 @@ TOP := ptw
 BUILD := build/flow
 THREADS ?= 8
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+# Parallel sign-off tools; each takes several GB at this size
+SIGNOFF_JOBS ?= 3
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -20,6 +22,7 @@ REFERENCE_LIBS = $(KIT_LIBS)
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/layout_checks.mk
+include scripts/handoff.mk
 
 # The thread count changes no result, so the stamps leave it out.
 STAMP_SYNTH = $(filter-out THREADS=%,$(SYNTH))
@@ -126,7 +129,7 @@ $(BUILD)/6_final.gds: $(BUILD)/final.stamp
 # Each corner's timing view is written in a session of its own.
 VIEW_CORNERS = slow typical fast
 $(BUILD)/views.stamp: $(BUILD)/6_final.gds FORCE
-	$(call stamp,$(BUILD)/6_final.gds $(BUILD)/6_final.odb $(FLOW_COMMON) flow/views.tcl,$(STAMP_PNR))
+	$(call stamp,$(BUILD)/6_final.gds $(BUILD)/6_final.odb $(FLOW_COMMON) $(SDC_SHIFT) flow/views.tcl,$(STAMP_PNR))
 
 views: $(BUILD)/views/ptw.gds
 $(BUILD)/views/ptw.gds: $(BUILD)/views.stamp
@@ -157,10 +160,10 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 # Rebuilds every stage that its inputs call for, then runs the sign-off
 # command and the project's own checks. Outside CI, one run at a time.
 OWN_CHECKS = four-state four-state-bad scan-shift scan-shift-bad check-vt check-utilization check-tracks \
-             clock-report layout-checks-bad check-floorplan check-floorplan-bad
+             clock-report layout-checks-bad check-floorplan check-floorplan-bad handoff-checks
 .PHONY: signoff own-checks
 signoff: views
-	status=0; signoff run $(SIGNOFF_CONFIG) --out build/signoff/ptw -j 4 --record || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) --out build/signoff/ptw -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) own-checks THREADS=$(THREADS) || status=1; exit $$status
 
 own-checks:

@@ -1,0 +1,93 @@
+# HAND-OFF CHECKS
+# The views are those that make views wrote from the final database. The
+# flat figures are the sign-off run's timing reports of the functional mode,
+# one folder per corner.
+HANDOFF_DB ?= $(BUILD)/6_final.odb
+HANDOFF_VIEWS ?= $(BUILD)/views
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_PINS := handoff/ptw_pins.csv
+FLAT_TIMING ?= build/signoff/ptw/timing/func
+STA = sta -no_splash -exit
+MODEL_CORNERS = slow:SS typical:TT fast:FF
+
+.PHONY: pin-order check-pins check-pins-bad check-lef check-lef-bad check-model check-model-bad \
+        trial-route trial-route-bad handoff-checks
+
+# $(call handoff_bad,check name,command,failures expected)
+# A bad case must fail its check on each of the faults planted in it.
+define handoff_bad
+	@if $(2) > $(HANDOFF_DIR)/bad/$(1).log 2>&1; then echo "$(1) passed its bad case"; exit 1; fi
+	@for failure in $(3); do \
+	  grep -E "^FAIL $$failure" $(HANDOFF_DIR)/bad/$(1).log \
+	    || { echo "$(1) did not fail its bad case on $$failure"; tail -5 $(HANDOFF_DIR)/bad/$(1).log; exit 1; }; \
+	done
+	@echo "$(1) failed its bad case, as it must"
+endef
+
+# PIN ORDER
+pin-order:
+	@mkdir -p $(dir $(HANDOFF_PINS))
+	PINS_DB=$(HANDOFF_DB) PINS_OUT=$(HANDOFF_PINS) $(PNR) scripts/handoff_pins.tcl
+
+# The committed order must be the one that the database gives.
+check-pins:
+	@mkdir -p $(HANDOFF_DIR)
+	PINS_DB=$(HANDOFF_DB) PINS_OUT=$(HANDOFF_DIR)/ptw_pins.csv $(PNR) scripts/handoff_pins.tcl > $(HANDOFF_DIR)/pins.log 2>&1 \
+	  || { tail -5 $(HANDOFF_DIR)/pins.log; exit 1; }
+	@diff -q $(HANDOFF_PINS) $(HANDOFF_DIR)/ptw_pins.csv \
+	  || { echo "FAIL committed: $(HANDOFF_PINS) is not the order of $(HANDOFF_DB); run make pin-order"; exit 1; }
+	scripts/handoff_check_pins.py $(HANDOFF_PINS)
+
+check-pins-bad:
+	@mkdir -p $(HANDOFF_DIR)/bad
+	tests/cases/handoff_pins_bad/make_case.py $(HANDOFF_PINS) $(HANDOFF_DIR)/bad/ptw_pins.csv
+	$(call handoff_bad,handoff_check_pins,scripts/handoff_check_pins.py $(HANDOFF_DIR)/bad/ptw_pins.csv,\
+	  spec_sides spec_places locked_names)
+
+# LEF ABSTRACT
+check-lef:
+	LEF_DB=$(HANDOFF_DB) LEF_FILE=$(HANDOFF_VIEWS)/ptw.lef $(PNR) scripts/handoff_check_lef.tcl
+
+check-lef-bad:
+	@mkdir -p $(HANDOFF_DIR)/bad
+	tests/cases/handoff_lef_bad/make_case.py $(HANDOFF_VIEWS)/ptw.lef $(HANDOFF_DIR)/bad/ptw.lef
+	$(call handoff_bad,handoff_check_lef,LEF_DB=$(HANDOFF_DB) LEF_FILE=$(HANDOFF_DIR)/bad/ptw.lef \
+	  $(PNR) scripts/handoff_check_lef.tcl,outline pins reserved_open others_covered)
+
+# TIMING MODEL
+# Each corner is timed in a session of its own.
+check-model:
+	@mkdir -p $(HANDOFF_DIR)
+	@failed=""; for pair in $(MODEL_CORNERS); do \
+	  corner=$${pair%%:*}; flat=$${pair##*:}; \
+	  MODEL_LIB=$(HANDOFF_VIEWS)/ptw_$$corner.lib MODEL_CORNER=$$corner FLAT_REPORT=$(FLAT_TIMING)/$$flat \
+	    MODEL_OUT=$(HANDOFF_DIR) $(STA) scripts/handoff_check_model.tcl > $(HANDOFF_DIR)/model_$$corner.log 2>&1 \
+	    || failed="$$failed $$corner"; \
+	  grep -v '^Warning' $(HANDOFF_DIR)/model_$$corner.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-model failed at:$$failed"; exit 1; fi
+
+check-model-bad:
+	@mkdir -p $(HANDOFF_DIR)/bad
+	tests/cases/handoff_model_bad/make_case.py $(HANDOFF_VIEWS)/ptw_typical.lib $(HANDOFF_DIR)/bad/ptw_fast.lib
+	$(call handoff_bad,handoff_check_model,MODEL_LIB=$(HANDOFF_DIR)/bad/ptw_fast.lib MODEL_CORNER=fast \
+	  FLAT_REPORT=$(FLAT_TIMING)/FF MODEL_OUT=$(HANDOFF_DIR)/bad $(STA) scripts/handoff_check_model.tcl,\
+	  lk.*output_hold rd_.*setup)
+
+# TRIAL ROUTE
+trial-route:
+	@mkdir -p $(HANDOFF_DIR)
+	TRIAL_LEF=$(HANDOFF_VIEWS)/ptw.lef TRIAL_OUT=$(HANDOFF_DIR) $(PNR) scripts/handoff_trial_route.tcl
+
+trial-route-bad:
+	@mkdir -p $(HANDOFF_DIR)/bad
+	tests/cases/handoff_lef_bad/make_case.py $(HANDOFF_VIEWS)/ptw.lef $(HANDOFF_DIR)/bad/ptw.lef
+	$(call handoff_bad,handoff_trial_route,TRIAL_LEF=$(HANDOFF_DIR)/bad/ptw.lef TRIAL_OUT=$(HANDOFF_DIR)/bad \
+	  $(PNR) scripts/handoff_trial_route.tcl,router_drc)
+
+HANDOFF_CHECKS = check-pins check-pins-bad check-lef check-lef-bad check-model check-model-bad trial-route trial-route-bad
+handoff-checks:
+	@failed=""; for check in $(HANDOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "hand-off checks failed:$$failed"; exit 1; fi; echo "hand-off checks passed"
