@@ -532,27 +532,135 @@ held data paths are bounded by a maximum delay of one ``clk`` period (0.9 ns)
 instead of being timed, because they are stable for at least two destination
 cycles before they are used.
 
+Clock plan
+----------
+
 ``clk`` enters on the south edge within 10 um of the middle and runs north over
 the south bank row to the root buffer at the south side of the central channel.
-From there the tree builder balances all register clock pins to a skew bound of
-30 ps. It groups the sinks in clusters of at most 24 within 40 um and uses
-BUFx4, BUFx8 and BUFx12f buffers under a BUFx24 root. Clock wires are estimated
-on M5 while the tree is built and are routed on M5 and M6. Behind each of the
-202 clock gates the builder makes a branch of its own.
+The tree builder then builds a trunk from there into each bank channel, the
+central channel and the north strip, and a branch of its own behind each of
+the 202 clock gates. The gates sit beside their registers, one per pipeline
+stage, per bank and per walk slot, so a branch stays inside one unit. The
+builder balances every register clock pin to a skew bound of 30 ps. It groups
+the sinks in clusters of at most 32 within 50 um and uses BUFx4, BUFx8 and
+BUFx12f buffers under a BUFx24 root. Clock wires are estimated on M5 while the
+tree is built and are routed on M5 and M6.
 
-The memories' clock pins are taken off before the tree is built, because the
-builder would otherwise give them a trunk far from their registers' branches.
-Afterwards each memory is hung on the clock net of the nearest clock gate,
-ahead of the gate and its branch. A memory's edge then comes about one gate and
-two buffer levels before that of the registers that feed it. This pays the
-memories' 50 ps hold on the 8,448 range-macro inputs without delay cells on most
-of them, and it gives the read data the same time on top.
+Three steps after the builder place the clock where the data flow needs it.
+
+- The memories' clock pins are taken off before the tree is built, because the
+  builder would otherwise give them a trunk far from their registers'
+  branches. Afterwards each memory is hung on the clock net of the nearest
+  clock gate, ahead of the gate and its branch. A memory's edge then comes
+  about one gate and two buffer levels before that of the registers that feed
+  it. This pays the memories' 50 ps hold on the 8,448 range-macro inputs
+  without delay cells on most of them, and it gives the read data the same
+  time on top.
+- The port budgets count from the mean register arrival of the port's clock,
+  and sign-off allows a port register 45 ps from that mean. Each clock gate
+  whose registers take an input port or drive an output port is moved up its
+  tree, one buffer at a time on new estimates, while its registers lie more
+  than 8 ps after a point 5 ps ahead of the mean, and a step that would take
+  them more than 25 ps ahead is taken back. Where one buffer is too far, the
+  gate moves to the nearest ungated net of the tree that comes early by what
+  it must gain. The flow reads these offsets as midpoints over both corners,
+  about 0.8 of the slow corner's. The lookup gates came out of the builder up
+  to 57 ps late, and 13 of the 16 move.
+- Each scan chain is restitched leaf by leaf (Test), and it starts and ends on
+  the two leaves nearest the mean, because ``scan_in`` and ``scan_out`` have
+  port budgets too.
+
+The targets follow from the budgets at the two corners.
+
+.. list-table:: Clock targets
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - item
+     - target
+     - reason
+   * - skew between registers that exchange data, SS
+     - at most 60 ps
+     - a stage leg leaves about 750 ps for wire and logic (Stage legs), and 60
+       ps of late capture or early launch is what the longest legs can give
+   * - port register against the mean, SS
+     - -30 to +15 ps
+     - sign-off allows 45 ps, and routing moved arrivals by up to 20 ps after
+       the tree
+   * - memory clock ahead of the registers that feed it, FF
+     - at least 40 ps
+     - the macros' hold is 55 ps after the derate, and the address and enable
+       wires give about 15 ps
+   * - insertion delay, SS
+     - as short as the trunk allows
+     - the 5% derate acts on the part of two registers' clock paths that they
+       do not share, so every picosecond of it costs hold at FF
+   * - ``ring_clk`` skew
+     - at most 10 ps
+     - 166 registers in one spot, and the crossings are bounded, not timed
+
+Hold decides the last row. A register-to-register path with no logic between
+(a pipeline copy, or a shift path) gets about 26 ps of clock to output at FF.
+Against it stand 8 ps of hold uncertainty, about 6 ps of hold time, and 10% of
+the clock path that the two registers do not share, because one is taken early
+and the other late. At the tree's insertion of about 270 ps at FF, two
+registers behind different gates share only the first 80 to 100 ps, and the
+derate alone takes about 17 ps. Such a path therefore needs a hold cell even
+at no nominal skew, and most hold cells in the block are of this kind. Paths
+behind one gate share its branch and need none. A trunk that reaches every gate
+at one level with half the insertion would take most of these cells away. We
+have not built one, and the builder's trunk stands.
+
+.. list-table:: Hold cells by class on the routed block
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - class (what the hold cell's path ends on)
+     - first plan
+     - clock plan
+     - cause
+   * - data pins of registers inside the units
+     - 4,099
+     - 3,389
+     - derate on the unshared clock path
+   * - scan inputs, where a chain changes clock leaf
+     - 2,628
+     - 2,339
+     - as above
+   * - lookup request registers
+     - 1,066
+     - 615
+     - input delay of 0 against the mean at the minimum
+   * - read-link and maintenance-link registers
+     - 641
+     - 694
+     - as above
+   * - memory inputs
+     - 528
+     - 115
+     - the walk cache's nearest gate gives it only 15 ps of lead
+   * - logic inputs, ring registers and others
+     - 296
+     - 293
+     - as the first row
+   * - all
+     - 9,258
+     - 7,445
+     -
+
+The first plan column counts the routed block of the outline 347.976 x
+248.400 um (commit 2db1dcc), with clusters of 24 within 40 um and no moves after
+the builder. The clock plan column counts the routed block at 62%. Both come
+from ``make hold-report``. The run record of the clock plan gives the attempts
+that did not pay.
 
 ``ring_clk`` enters on the west edge at the central channel and feeds a small
 tree of its own at the west end. The insertion delay of both trees and the port
-registers' offset from their clock's mean arrival (Sizes and margins, Port
-budgets) are measured after the tree and in the sign-off run, and the README's
-targets table records them.
+registers' offset from their clock's mean arrival are measured after the tree
+and in the sign-off run, and the README's targets table records them.
+
+Resets
+------
 
 Each reset input is synchronized in its own domain by ``ptw_reset_sync``, built
 from ``ptw_sync``. Both assertion and release act synchronously, because ASAP7's
@@ -602,7 +710,9 @@ connections stay short. After the clock tree each chain is restitched so that
 it visits its registers leaf net by leaf net, keeping its registers and its
 ports. Neighbours on a chain then mostly share a clock buffer, and the shift
 paths need hold cells only where a chain changes leaf. At the chosen outline
-that happens 3,654 times over the 32 chains. Each ``scan_out`` pin gets a
+that happens 3,441 times over the 32 chains. Each chain starts and ends on the
+two of its leaves whose clock arrival lies nearest the mean, because its first
+and last registers are port registers of ``scan_in`` and ``scan_out``. Each ``scan_out`` pin gets a
 buffer of its own, so that no chain's last register drives a port. Shift runs
 at 100 MHz on both clocks.
 
@@ -656,17 +766,17 @@ pins).
 Floorplan
 =========
 
-The die is 347.976 x 248.400 um (86,437 um2, 1.4009:1), with a core margin of
+The die is 344.736 x 246.240 um (84,887 um2, 1.4000:1), with a core margin of
 2.16 um on every side. The outline is frozen in the floorplan settings.
-Sizes and margins derives it and gives the reason it is larger than the macro
-field needs. The RTL is frozen at commit 3d9311e, the last that changed it.
+Sizes and margins derives it from the starting utilization of 62%. The RTL is
+frozen at commit 3d9311e, the last that changed it.
 
 - Banks 0 to 3 form the north row and banks 4 to 7 the south row, west to east.
   The south row stands on the core's south edge and the north row under the
   north strip. The central channel between the rows holds the three crossbars,
   the admission queues and arbiters, and the host arbiters.
 - Each bank takes a quarter of the core width. It is two macro columns with its
-  logic channel between them, 19.41 um wide including the halos. With
+  logic channel between them, 18.60 um wide including the halos. With
   ``WAYS`` = 8 each column holds two macros 0.48 um apart, because the router
   cannot reach the pin next to the seam of two abutting macros without
   touching the other one. The left column is mirrored (MY) and the right one
@@ -805,23 +915,34 @@ Sizes and margins
 Outline
 -------
 
-The macro field sets the least outline. Its height is two bank rows of two
-46.8 um macros, a central channel that holds the walk-cache macros upright
+The outline is set by the requirements' starting utilization. The cells, with
+the registers counted at the size of their scan twins because the floorplan
+step swaps them in, take 16,468 um2. At 62% of the area left free by macros,
+halos and the gaps between stacked macros, and at 1.4:1, the floorplan step
+derives a die of 344.736 x 246.240 um (84,887 um2, 1.4000:1), rounded to whole
+rows and sites. The core is 340.416 x 241.920 um (82,353 um2), of which the
+macros, their halos and the gaps block 55,806 um2 and leave 26,548 um2 free.
+The cells fill 62.0% of it, or 55.4% before the swap. The die is frozen in the
+floorplan settings at that size.
+
+The macro field sets a least outline below it. Its height is two bank rows of
+two 46.8 um macros, a central channel that holds the walk-cache macros upright
 (42.0 um plus two 1.08 um halos, 44.16 um), the north strip and the core
 margins. The 1.4:1 ratio then gives the width, and each bank takes a quarter of
 it. That least outline is 339.714 x 242.460 um, with bank channels of 17.35 um
-and a central channel of 44.69 um.
+and a central channel of 44.69 um, and its cells filled 67.4% of the free area.
+It did not route: global routing left 1,431 gcell edges over capacity, in the
+bank channels and in the east half of the central channel, where the upright
+walk-cache macros leave only M6 for east-west wires, as the bank rows do
+(Floorplan).
 
-The least outline did not route. After placement and the clock tree, global
-routing left 3,566 overflow markers and -537 ps of setup slack. The overflow lay
-in the bank channels and in the east half of the central channel, where the
-upright walk-cache macros leave only M6 for east-west wires, as the bank rows do
-(Floorplan). A die 2.4% larger on each side left 212 overflow markers and routed
-to 193 violations. Most of them are on M6 where bank 2's channel meets the
-central channel, beside the west end of the walk-cache macros. We took that die
-as the outline. A separate repair step after routing reroutes the nets at the
-router's markers and repairs timing on extracted wires before the final
-database is written.
+The outline at 62% routes. Three changes made after the least outline's run
+opened M6 tracks and took cells out of the channels: M6 straps of 0.16 um in
+place of 0.288 um (Power grid), a 0.48 um gap between stacked macros, and the
+clock plan (Clocks and resets), which took the hold cells from 16,177 to about
+6,700. The run record of the outline at 62% gives the figures. A separate
+repair step after routing reroutes the nets at the router's markers and repairs
+timing on extracted wires before the final database is written.
 
 .. list-table:: Chosen outline
    :header-rows: 1
@@ -836,15 +957,15 @@ database is written.
    * - eight macro columns, 8 x 33.25
      - 266.00
      -
-   * - four bank channels, 4 x 19.41 (next section)
-     - 77.66
+   * - four bank channels, 4 x 18.60 (next section)
+     - 74.41
      -
    * - south bank row, 2 x 46.8 + 0.48
      -
      - 94.08
    * - central channel
      -
-     - 49.68
+     - 47.52
    * - north bank row, 2 x 46.8 + 0.48
      -
      - 94.08
@@ -852,26 +973,15 @@ database is written.
      -
      - 6.24
    * - die
-     - 347.98
-     - 248.40
+     - 344.74
+     - 246.24
 
 The outer macros stand on the core edge, and their halos there fall in the core
-margin. The central channel leaves 2.76 um of rows above and below the
+margin. The central channel leaves 1.68 um of rows above and below the
 walk-cache halos. The north strip holds the lookup port registers and their port
 buffers. It is sized so that one scan flop and one buffer for each of the 1,112
 lookup pins fill a quarter of it, which gives 6.21 um (23 rows), and rounding
 the north row to the 0.048 um pin grid leaves 6.24 um.
-
-The macros (52,604 um2) and their halos block 55,542 um2 of the 83,880 um2
-core, and the 0.48 um gaps between stacked macros take 264 um2 more, which
-leaves 28,074 um2. The starting utilization counts the registers at the size of
-their scan twins, because the floorplan step swaps them in. At the chosen
-outline the cells (16,468 um2) fill 58.7% of the free area, or 52.5% before the
-swap. At the least outline they filled 67.4% (60.3% before the
-swap). The requirements ask for 62%, and an outline at 62% would lie between the
-two, closer to the one that did not route. We keep the larger die, so the
-starting utilization is a recorded miss. It stands in the sign-off pending list
-under starting-utilization.
 
 ``WAYS`` stays at 8. The macro field keeps its width at any ``WAYS``, and at 4
 ways, the value nearest the 85,000-cell estimate at first synthesis (82,208
@@ -887,11 +997,9 @@ estimate about 1,000 flops and 3,800 other cells per bank, about 680 um2, which
 at 62% over the 93.6 um column height needs about 12 um of rows.
 
 The channel takes what the two macro columns leave of a bank's quarter of the
-core width, 85.91 - 2 x 33.25 = 19.41 um. The two 1.08 um halos leave rows
-17.25 um long, above the 14 um under which rows beside a macro get no tap
-cells. The floorplan step stops on a channel under 14 um. At the least outline
-the channel was 17.35 um. The extra width goes to routing, since the bank
-channels carried much of the overflow there.
+core width, 85.10 - 2 x 33.25 = 18.60 um. The two 1.08 um halos leave rows
+16.44 um long, above the 14 um under which rows beside a macro get no tap
+cells. The floorplan step stops on a channel under 14 um.
 
 Timing after a macro read
 -------------------------
@@ -931,7 +1039,7 @@ Stage legs
 
 With the arbiters in the middle of the central channel, every cycle between the
 north strip, the central channel and the banks is one leg. The distances below
-are Manhattan distances in the 348 x 248 um outline, and the wire delay assumes
+are Manhattan distances in the 345 x 246 um outline, and the wire delay assumes
 about 2 ps per um of buffered wire at the slow corner (estimate). Each cycle
 leaves about 750 ps for wire and logic after setup uncertainty, clock to output,
 setup and OCV.
@@ -1041,9 +1149,13 @@ buffer.
    * - memories ahead of the gates, chains by clock leaf
      - 347.98 x 248.40
      - 9,804
+   * - the clock plan (Clocks and resets)
+     - 344.74 x 246.24
+     - 6,706
 
 The first two rows come from the run record Memory clocks ahead of the clock
-gates, and scan order by clock leaf.
+gates, and scan order by clock leaf, the last from the run record of the clock
+plan.
 
 IR budget
 ---------
@@ -1087,8 +1199,11 @@ cluster top budgets its own drop to those pins.
 
 A bank's four macros draw 8.0 mW by the requirements' figure and 12.5 mW by
 Liberty's, within about 8,000 um2, and the banks are the densest load of the
-block. Sign-off adds any macro power stated in its settings on top of Liberty's,
-so we state none. The drop from Liberty's higher figure then bounds the drop at
+block. Sign-off's power analysis on the workload gives every memory its
+Liberty figure: in the run on the layout of commit 2db1dcc each 64x256 macro
+drew 3.12 to 3.24 mW and each 256x64 macro 3.12 mW, all above the requirements'
+figures, and the IR analysis takes those instance powers. Sign-off adds any
+macro power stated in its settings on top of Liberty's, so we state none. The drop from Liberty's higher figure then bounds the drop at
 the requirements' figure. Both rest on the typical-only macro model and are
 estimates. The first power analysis on the workload's activity gives the cell
 power, and the sign-off run gives the drop per rail, in the run records.

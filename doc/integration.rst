@@ -1,0 +1,384 @@
+=====================================
+Ratnapura-PTW integration notes
+=====================================
+
+Ratnapura-PTW is hardened once and placed twelve times on the chip, one copy in
+each cluster top. These notes give what a copy needs from its cluster top and
+what it hands over. The ports and their behaviour are in the Ratnapura-PTW
+interface specification, and the floorplan, clocking and power grid in the
+Ratnapura-PTW specification.
+
+Every figure below names the run it comes from. For now that is the sign-off
+run on the layout of commit 2db1dcc, and the views built from that layout. The
+block is not signed off, so these figures will be taken again from the release
+run.
+
+Hand-off views
+==============
+
+``make views`` writes the views from the final database into the build
+folder's ``views/``. Each timing view is written in a session that holds its
+corner alone, from the functional constraints without their driving cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - view
+     - content
+   * - ``ptw.gds``
+     - the merged layout
+   * - ``ptw.lef``
+     - the abstract: outline on the core site, class BLOCK, symmetry X, every
+       signal pin on its layer and at its place, ``clk`` and ``ring_clk`` as
+       clock pins, the supply pins on M9, obstructions over M1 to M8 with the
+       reserved M7 tracks open
+   * - ``ptw_slow.lib``, ``ptw_typical.lib``, ``ptw_fast.lib``
+     - timing models at SS, TT and FF, with setup and hold checks on every
+       timed input, clock-to-output arcs on every output and the clock tree
+       delays
+   * - ``ptw.v``, ``ptw.spef``
+     - the netlist and the flow's extraction of the final database
+   * - ``ptw_func.sdc``, ``ptw_shift.sdc``
+     - the constraints of each mode as timed on the final database, with the
+       mean clock arrivals resolved to reference registers
+
+The pin order is committed as ``handoff/ptw_pins.csv``. It is written from the
+routed database by ``make pin-order`` and lists every pin with its edge, order,
+layer and the centre of its shape. Order runs west to east on the north and
+south edges and south to north on the east and west edges.
+
+Clocks
+======
+
+Both clocks enter the block at its own pins and are buffered inside. The port
+budgets count from the mean clock arrival at the block's registers, so the
+cluster top must clock each port's partner registers at the block's clock pin
+arrival plus that mean. This is the one figure that the top balances to.
+
+.. list-table:: Mean register arrival from the clock pin, sign-off run on the layout of commit 2db1dcc
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - reference register at SS
+   * - ``clk``
+     - 436.8
+     - 330.4
+     - 271.0
+     - ``g_bank[5].u_bank.u_rewrite.u_operation.q[14]``
+   * - ``ring_clk``
+     - 132.9
+     - 101.4
+     - 83.5
+     - ``u_ring_regs.u_node.write_data[12]``
+
+The sign-off times a port's budget from its reference register late on both
+sides of a setup check and early on both sides of a hold check. At SS that
+register's early arrival is 404.5 ps, 7.4% below the mean.
+
+The timing models carry the whole tree as clock tree delays. The least one is
+set by the memories, which hang ahead of the clock gates.
+
+.. list-table:: Clock tree delays in the timing views at zero input slew (ps), views of the layout of commit 2db1dcc
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - clock
+     - SS, least to most
+     - TT
+     - FF
+   * - ``clk``
+     - 261.1 to 512.0
+     - 208.0 to 384.9
+     - 178.0 to 313.6
+   * - ``ring_clk``
+     - 118.3 to 126.7
+     - 90.5 to 95.5
+     - 75.1 to 79.1
+
+The two clocks are asynchronous. Nothing in the top may relate them, and every
+crossing is inside the block. In shift mode both clocks run at 10 ns.
+
+Resets
+======
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, active-low inputs. Each is
+synchronized inside the block, and both clocks must run while either reset is
+low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - what the top must give
+   * - ``rst_n``
+     - low for at least 32 ``clk`` cycles (28.8 ns)
+   * - ``ring_rst_n``
+     - low for at least 4 ``ring_clk`` cycles (20 ns)
+   * - both
+     - each its own minimum, starting and ending in any order
+
+The resets need no order between them. After ``rst_n`` rises the block clears
+its memories and is ready within 300 ``clk`` cycles. ``rd_link_up`` and the
+lookup and maintenance ready outputs stay low until then. The L2 must forget
+its credit grants and outstanding reads when ``rd_link_up`` falls, and the
+ring master must start frames only from the third ``ring_clk`` edge after
+``ring_rst_n`` rises. The interface specification, section Resets and
+initialization, gives what each reset does to the other domain and to the link
+partners. Inside the block the path from each reset pin to its synchronizer is
+bounded to 0.9 ns.
+
+Ports
+=====
+
+Every port is registered at the block edge, apart from ``mnt_rsp_ready``,
+which passes one gate. The cluster top must meet these outside delays, counted
+from the mean arrival above, and present these loads.
+
+.. list-table:: Port budgets in the functional mode
+   :header-rows: 1
+   :widths: 22 18 18 20 22
+
+   * - ports
+     - edge
+     - outside delay
+     - driver assumed
+     - load on outputs
+   * - ``lk*``
+     - north
+     - 450 ps
+     - BUFx4
+     - 10 fF
+   * - ``rd_*``
+     - east
+     - 360 ps
+     - BUFx4
+     - 5 fF
+   * - ``mnt_*``
+     - west
+     - 400 ps
+     - BUFx4
+     - 5 fF
+   * - ``ring_in_*``, ``ring_out_*``
+     - west
+     - 2.0 ns of ``ring_clk``
+     - BUFx4
+     - 5 fF
+   * - ``scan_*``
+     - south
+     - 450 ps, 2.0 ns on chain 31 (``ring_clk``)
+     - BUFx4
+     - 5 fF
+
+The minimum outside delay is 0 on every port. In shift mode the scan ports get
+2.0 ns and the other ports keep their functional delays. ``clk``, ``rst_n``
+and ``ring_clk`` are assumed driven by BUFx4 too. ``scan_en`` is low in
+functional mode and high in shift mode, and the top drives it from its test
+controller.
+
+Register ring
+=============
+
+The block is one node of the cluster's daisy-chained register ring, between
+``ring_in_*`` and ``ring_out_*`` on the west edge. It answers to node 8'h01,
+so a ring holds one copy, and it forwards every other frame one
+``ring_clk`` cycle later. A ring master that drives a beat into ``ring_in``
+after edge *E* samples it on ``ring_out`` at edge *E* + 3. A request to the
+block is answered within 16 ``ring_clk`` cycles of its data beat. The cluster
+top places the node in its ring and gives it ``ring_clk`` at 5.0 ns and
+``ring_rst_n``. The frame format is in the interface specification, section
+Register ring.
+
+Power
+=====
+
+The block's supply pins are its M9 straps, 32 for VDD and 32 for VSS, 1.2 um
+wide and running north to south over the whole outline. A VDD and VSS pair
+repeats every 10.8 um, and ``handoff/ptw_pins.csv`` lists every strap. Below them the grid has an M8 mesh of 1.2 um straps at 5.4 um, M6 and
+M5 straps at 5.4 um and rails on M1 and M2 at 0.54 um, as the specification's
+section Power grid gives. The top connects its own straps over every one of
+the M9 straps, since the abstract leaves M9 free of obstructions for that.
+
+The chip's static drop limit is 3% per rail, and the drops of the levels add.
+We give the block 2.0% (12.6 mV at 0.63 V) from its M9 pins to its cells and
+memories, and leave 1.0% (6.3 mV) to the cluster top and the chip down to
+those pins. The sign-off run on the layout of commit 2db1dcc measured VDD
+1.64% (11.5 mV) and VSS 1.57% (11.0 mV) with ideal supplies on every M9 strap
+along its whole length. Its memory power comes from the typical-only Liberty,
+so both figures are estimates.
+
+Reserved tracks and layers
+==========================
+
+Every third M7 track over the block belongs to the cluster's mesh links. The
+reserved tracks lie at 0.016 um + *k* x 0.192 um from the block origin, 1,813
+of them over the 347.976 um outline of the layout of commit 2db1dcc. No block
+shape touches them.
+
+Over the block the top may use:
+
+- M7 only on the reserved tracks, with wires of the minimum width (0.032 um),
+  straight across the whole outline,
+- M9 only for its supply straps over the block's,
+- nothing on M1 to M6 and M8, which the abstract obstructs.
+
+The abstract's M7 obstruction is one strip between each pair of reserved
+tracks, cut back only beside the block's own M7 pins. The strips carry a design
+rule width of 0.032 um. Every block shape on M7 has that width, and read as
+wide metal the strips would ask 0.072 um of spacing from a mesh wire, which no
+reserved track leaves.
+
+Placement
+=========
+
+Each of the twelve copies uses the same views. The placement rules are:
+
+- Orientation R0 or MX (the abstract's symmetry X). Both keep the reserved
+  tracks at the same x and the lookup ports in core order west to east. MX
+  puts them on the south edge. MY and R180 reverse the core order and move the
+  reserved tracks off the period, so they are not allowed.
+- The origin's x at a whole number of 0.192 um periods from the top's own
+  reserved-track origin, so that the block's reserved tracks fall on the top's.
+- The origin's y at a whole number of 0.192 um, which keeps the east and west
+  pins on the top's M4 and M6 tracks in R0. In MX at the current height the M4
+  pins fall half a pitch off the top's M4 tracks.
+- No cell, macro or wire of the top within the outline, apart from the mesh
+  links and the supply straps above. The block keeps its cells 2.16 um inside
+  its outline and needs no halo of its own. The top sizes the channels along
+  the edges for its port buffers, the north edge alone holding 1,112 pins.
+
+Using the timing models
+=======================
+
+The models' setup and hold checks carry the block's 5% derates. Their
+clock-to-output arcs carry none, and their early arcs are the nominal least
+delay. The top must give the block's cell the early derate on its delays
+(``set_timing_derate -early -cell_delay 0.95`` on the block's library cell)
+and no derate of its own on its checks. The late arcs agree with the flat
+figures without a derate, and we have not found why they need none.
+
+``make check-model`` times each model in a stand-in top that holds one copy,
+reads the functional constraints as written and clocks the partner registers
+at the mean arrival with the constraints' derates on it. Each port's slack is
+compared with the sign-off's flat figure at the same corner, from the sign-off
+run's timing reports.
+
+The tolerance is 10% of the mean register arrival of the port's clock, and at
+least 15 ps. The flat analysis times a budget from one reference register
+spread by the block's own derates (7.4% below the mean at SS), while the
+stand-in can give its partners only the derates themselves. Both analyses then
+spread the block's tree within the same 10% band that the 5% derates make, so
+a model within it shows the top nothing that the sign-off does not already
+allow. The floor covers the port wires. The model is written from the flow's
+extraction and the sign-off extracts afresh, and the two give 171.0 and
+186.1 ps of setup slack on ``lk0_rsp_data[3]`` in the same timer.
+
+.. list-table:: Model minus flat slack over 1,643 ports (ps), views against the sign-off run on the layout of commit 2db1dcc
+   :header-rows: 1
+   :widths: 12 16 16 16 16 12 12
+
+   * - corner
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+     - tolerance ``clk``
+     - result
+   * - SS
+     - -15.7 to +32.7
+     - -8.0 to +33.4
+     - -13.1 to +18.8
+     - -4.0 to +20.5
+     - 43.7
+     - pass
+   * - TT
+     - -17.8 to +24.4
+     - -9.3 to +24.8
+     - -6.9 to +17.7
+     - -3.4 to +19.3
+     - 33.0
+     - pass
+   * - FF
+     - -15.5 to +22.3
+     - -7.5 to +23.8
+     - -5.9 to +16.9
+     - -8.0 to +15.7
+     - 27.1
+     - pass
+
+Without the early derate on the models' delays, the early clock-to-output arcs
+read hold at the outputs up to 55 ps (SS) and 39 ps (FF) better than flat. The
+typical view offered as the fast one fails by up to 116 ps, and the views that
+stood in the build folder before the last layout, of the layout before commit
+2db1dcc, fail by up to 80 ps.
+
+Checks of the views
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - target
+     - what it holds
+     - bad case
+   * - ``check-pins``
+     - the committed pin order is the routed database's, every pin on the edge,
+       layer and share that the specification's table Pins by edge gives, no
+       M7 pin on a reserved track, every locked port name present
+     - ``check-pins-bad``, four faults planted in a copy
+   * - ``check-lef``
+     - the abstract against the routed database: outline, site, symmetry,
+       every pin's name, direction, use, layer and shape, obstructions over
+       M1 to M8, M9 left to the supply pins, every reserved track open at the
+       spacing its neighbours ask, every other M7 track covered, no block shape
+       on M7 wider than the strips' rule width
+     - ``check-lef-bad``, a taller outline, a moved pin, a closed reserved
+       track and an opened kept track
+   * - ``check-model``
+     - each timing model in the stand-in top against the flat figures, and
+       every port's arcs
+     - ``check-model-bad``, the typical view as the fast one
+   * - ``trial-route``
+     - two copies (R0 and MX) in a stand-in top with one straight M7 wire on
+       every reserved track across them, 3,626 wires, clean under the router's
+       rule check
+     - ``trial-route-bad``, the bad abstract of ``check-lef-bad``
+
+On the views of the layout of commit 2db1dcc every check passes and every bad
+case fails. Each check takes seconds. ``make handoff-checks`` runs them all.
+Left to the router, the same 3,626 links also routed without a marker, though
+the router moved some onto other reserved tracks in the margin.
+
+What was not checked
+====================
+
+- Shift-mode timing through a model. The views are of the functional mode,
+  and the shift mode stands only in ``ptw_shift.sdc`` and the flat sign-off.
+- The reset inputs in the model comparison. They are bounded by a maximum
+  delay only, and the flat run gives them no budget.
+- Hold on ``rd_req_credit`` against flat, since the flat report names another
+  start point at its register.
+- The abstract against the GDS. It is checked against the routed database,
+  from which both are written.
+- Pin access in MX, the top's power hookup over the M9 straps and its drop to
+  them.
+- The reference registers in ``ptw_func.sdc`` and ``ptw_shift.sdc`` come from
+  the flow's own timing and differ from the sign-off's choice.
+- Figures that rest on the memories' typical-only views: the least clock tree
+  delay, the static drop and the power.
+
+Acceptance
+==========
+
+The project cannot claim the cluster top owner's acceptance. The owner reads
+the views into the cluster top and checks them against the release sign-off
+run: the abstract's outline, pins and openings against the top's floorplan and
+mesh links, the timing models in the top's own timing with the derate above,
+the pin order against the top's core order and link partners, and the power
+hookup and the top's drop against the share above.
