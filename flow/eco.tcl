@@ -164,8 +164,8 @@ proc register_arrivals {} {
 # the ports must sit near it. The tree builder knows nothing of ports, and
 # the registers behind the lookup and link port gates came out up to 50 ps
 # late, which the inputs then paid in hold cells. Each clock gate that
-# drives port registers is moved up its tree by as many buffers as bring
-# its registers nearest the mean.
+# drives port registers, and each port register on no gate, is moved up its
+# tree until its registers lie near the mean.
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs] {
@@ -238,7 +238,8 @@ proc balance_port_clocks {target lowest tolerance} {
     if {![dict exists $registers $name]} continue
     set inst [[block] findInst $name]
     set gate [gate_above $inst]
-    if {$gate eq ""} continue
+    # A register on no gate moves on its own.
+    if {$gate eq ""} { set gate $inst }
     dict set clocks [$gate getName] [lindex [dict get $registers $name] 0]
     dict lappend groups [$gate getName] [get_pins "[$inst getName]/CLK"]
   }
@@ -273,7 +274,7 @@ proc balance_port_clocks {target lowest tolerance} {
     puts [format "Clocks: %s %d port registers from %+.1f to %+.1f ps, now on %s" $name \
             [llength $pins] $start $offset [[$pin getNet] getName]]
   }
-  puts "Clocks: $moved port register gates moved up their tree"
+  puts "Clocks: $moved port register gates and ungated port registers moved up their tree"
 }
 
 # Where one buffer up is too far, the gate moves to the nearest ungated net
