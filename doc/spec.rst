@@ -1160,9 +1160,12 @@ plan.
 IR budget
 ---------
 
-Static drop is at most 3% per rail, 18.9 mV at the slow corner's 0.63 V. The
-block is one level, so it takes the whole 3% from its M9 supply pins, and the
-cluster top budgets its own drop to those pins.
+Static drop is at most 3% per rail, 18.9 mV at the slow corner's 0.63 V, from
+the chip's supply to the cells. The drops of the levels add, so the block
+takes 2.0% (12.6 mV) from its M9 supply pins to its cells and memories, and
+leaves 1.0% (6.3 mV) to the cluster top and the chip down to those pins. The
+sign-off limit for the block alone stays at the requirements' 3%, and the
+2.0% share is our own target, which the table below divides.
 
 .. list-table::
    :header-rows: 1
@@ -1171,13 +1174,13 @@ cluster top budgets its own drop to those pins.
    * - part of the path
      - mV per rail
    * - M9 and M8 mesh from the supply pins
-     - 5
+     - 3
    * - stacks from M8 to M6 and the M6 and M5 straps
-     - 6
+     - 4
    * - down to the cell rails or the macros' M4 pins, and the rails
-     - 6
+     - 4
    * - reserve
-     - 1.9
+     - 1.6
 
 .. list-table:: Macro power at full read rate (estimates)
    :header-rows: 1
