@@ -8,7 +8,7 @@ timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Only faults that could be shown with a failing case are
 kept. DR-1 to DR-13 come from the first review of the plan, DR-14 to DR-19 from a
 second review of the revised plan, DR-20 to DR-27 were found while the
-specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, and DR-30 from the first routed runs. The fixes are part of the Ratnapura-PTW specification
+specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, DR-30 from the first routed runs, and DR-31 to DR-35 from the whole sign-off run and the closure work after it. The fixes are part of the Ratnapura-PTW specification
 and the interface specification. A later change to the architecture gets the
 same review.
 
@@ -361,6 +361,61 @@ variant named beside a model is one that brings the fault back and must fail.
        macros keep a 0.48 um gap for the pin at the seam. The starting
        utilization falls to 58.7% of the free area, recorded as a miss.
      - outline run record, router violations in the run table
+
+   * - DR-31
+     - serious
+     - The outline that 62% starting utilization gives was never routed. The
+       larger die of DR-30 filled 58.7% of the free area, and the least
+       outline's failing run came before the 0.16 um M6 straps, the 0.48 um
+       macro gaps and the cut in hold cells.
+     - The floorplan step derives the die from the cells at their scan twins'
+       size at 62% and 1.4:1, 344.736 x 246.240 um (84,887 um2), and it routes
+       to no router violation, with 63 gcell edges in the router's 10% reserve
+       and none short of a free track.
+     - outline at 62% run record, utilization check, sign-off goals
+   * - DR-32
+     - serious
+     - Sign-off failed port skew on two registers in bank 3, 52.2 ps after the
+       mean at SS. ``scan_in`` and ``scan_out`` have port budgets in the
+       functional mode, so each chain's first and last registers are port
+       registers, and these were chain tails on a deep bank 3 branch. The
+       lookup request gates also came out of the tree builder up to 57 ps late.
+     - Each chain starts and ends on the two leaves nearest the mean, and the
+       clock gates of port registers, and port registers on no gate, move up
+       their tree to about 5 ps ahead of the mean after the tree. Sign-off's
+       port skew then passes; the single registers moved onto far nets miss
+       the clock slew limit (102 ps against 60 ps at 14 pins), which is open.
+     - sign-off clocks, clock report, clock plan run record
+   * - DR-33
+     - serious
+     - The routed block held 9,258 hold cells. The real skew between launch and
+       capture was small, but the 5% derate acts on the 170 ps or so of clock
+       path that two registers behind different gates do not share, which a
+       direct register-to-register path cannot pay.
+     - Clusters of 32 within 50 um, the port register moves and the chain ends
+       take it to 7,445. A trunk that reaches the gates at one level with less
+       insertion was not built, so the derate class remains.
+     - hold report, clock plan run record
+   * - DR-34
+     - minor
+     - The routing step gated setup and hold on global routes, before the
+       repair on extracted wires, and the final step timed both modes at once
+       with the scan enable free, 34 ps worse in hold than sign-off. The gates
+       read superseded figures, so they stood in the pending list.
+     - Global routing gates overflow, detailed routing its violations, and
+       the final step times each mode with its own constraints and the
+       extracted wires read for each corner.
+     - flow gates in the landing checks
+   * - DR-35
+     - minor
+     - The IR analysis must take at least 2.0 mW per 64x256 macro and 1.2 mW per
+       256x64 macro. Whether sign-off's power on the workload met that had not
+       been shown.
+     - Sign-off's instance power gives every memory its Liberty figure, 3.12 to
+       3.24 mW and 3.12 mW, above the requirements' figures, and the IR
+       analysis takes it. No macro power is stated in the settings, because
+       sign-off would add it on top.
+     - sign-off power and IR
 
 Checked and found sound in the same reviews: the port, descriptor and request
 bit budgets, the reversible set-index fold, the parity of fixed responses and

@@ -79,7 +79,7 @@ clusters of 48 within 60 um                            7,736       dropped: 15 l
                                                                    edges over and 74 router violations
 32 within 50, chains by gate then leaf, windows of 8   5,528       dropped: +57,400 um of scan wire, 286
                                                                    edges over after the slew repair
-as above, memories moved up to 60 ps ahead            13,193      dropped: the read data then misses hold
+as above, memories moved up to 60 ps ahead             13,193      dropped: the read data then misses hold
 chains stitched by gate at placement                   8,295       dropped: scan wire 181,000 um, and the
                                                                    new placement gave a worse tree
 32 within 50 um, chain ends near the mean              6,764       routed, 53 edges over, no violation
