@@ -83,7 +83,7 @@ as above, memories moved up to 60 ps ahead             13,193      dropped: the 
 chains stitched by gate at placement                   8,295       dropped: scan wire 181,000 um, and the
                                                                    new placement gave a worse tree
 32 within 50 um, chain ends near the mean              6,764       routed, 53 edges over, no violation
-as above, port moves measured step by step (chosen)   6,706       routed, 58 edges over, no violation
+as above, port moves measured step by step (chosen)    6,706       routed, 58 edges over, no violation
 =====================================================  ==========  ==========================================
 
 Ordering by gate works on the scan class (the gate-ordered chains needed 955
