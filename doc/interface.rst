@@ -536,6 +536,11 @@ follows.
   is when a priority lookup won. Pointers are 0 after reset.
 - Every other lookup aimed at the bank loses and gets RETRY 1.
 
+A lookup that may see the old or the new range of a maintenance command (Where
+requests meet) is aimed at the host bank that the range it saw gives, or ends at
+the guest stage if that range misses. Either outcome is allowed, and with it the
+pointer of either host bank may move.
+
 Each port has one retry flag, free or held with a key (``gvpn``, ``asid``,
 ``vmid``) and an age. The edges below belong to the lookup concerned, accepted
 at *n* and admitted at *a*.
@@ -692,6 +697,13 @@ of an uncached walk over the same memory, provided software follows this rule.
 After changing any table entry, context words included, the agent issues an
 INVALIDATE. Walks that overlap the change may see old or new entries. Every
 INVALIDATE clears the whole walk cache.
+
+A full walk that completes with HIT leaves its guest leaf table page and that
+page's host page in the walk cache, as the last entries of each pair. A full
+walk for the same ``vmid``, ``asid`` and ``gvpn`` that follows it, with no other
+walk and no INVALIDATE since the first one started, finds both and makes six
+reads: context word 0, the guest leaf entry and the four entries of the final
+host walk.
 
 Read link
 ---------

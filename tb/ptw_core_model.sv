@@ -21,7 +21,10 @@ module ptw_core_model #(
 
   // A presented request stays until accepted; replays of retried lookups go first.
   always @(posedge clk) begin
-    if (req_valid && req_ready) holding = 0;
+    bit taken;
+    taken = req_valid && req_ready;
+    #(CORE_STEP_NS);
+    if (taken) holding = 0;
     if (port_flush[PORT]) begin
       holding = 0;
       port_flush[PORT] = 0;
@@ -31,14 +34,14 @@ module ptw_core_model #(
         current = replay_q[PORT].pop_front();
         void'(replay_due[PORT].pop_front());
         holding = 1;
-      end else if (send_q[PORT].size() > 0 && !chance(idle_percent)) begin
+      end else if (send_q[PORT].size() > 0 && !chance(idle_percent, STREAM_CORE + PORT)) begin
         current = send_q[PORT].pop_front();
         holding = 1;
       end
     end
     port_holding[PORT] = holding;
     req_valid <= holding;
-    req_data <= holding ? 72'(current) : 72'({rnd64(), rnd64()});
+    req_data <= holding ? 72'(current) : 72'({rnd64(STREAM_CORE + PORT), rnd64(STREAM_CORE + PORT)});
   end
 
 endmodule

@@ -73,8 +73,8 @@ module ptw_l2_model (
     r.line = data[45:0];
     r.data0 = line_beat(r.line, 0);
     r.data1 = line_beat(r.line, 1);
-    r.due0 = cycle + rnd_range(l2_min_delay, l2_max_delay);
-    r.due1 = cycle + rnd_range(l2_min_delay, l2_max_delay);
+    r.due0 = cycle + rnd_range(l2_min_delay, l2_max_delay, STREAM_L2);
+    r.due1 = cycle + rnd_range(l2_min_delay, l2_max_delay, STREAM_L2);
     r.sent0 = 0;
     r.sent1 = 0;
     r.err0 = l2_error_next[slot][0];
@@ -118,29 +118,38 @@ module ptw_l2_model (
     bit sent;
     bit stale_now;
     longint best;
+    bit credit;
+    bit link_up;
+    bit request;
+    logic [63:0] request_data;
+    credit = rd_req_credit;
+    link_up = rd_link_up;
+    request = rd_req_valid;
+    request_data = rd_req_data;
+    #(L2_STEP_NS);
 
     // Credit pulse driven in the last cycle is taken at this edge
-    if (rd_req_credit && l2_link_seen) l2_walker_credits++;
+    if (credit && l2_link_seen) l2_walker_credits++;
 
     rd_req_credit <= 1'b0;
     rd_rsp_valid <= 1'b0;
-    rd_rsp_data <= {rnd64(), rnd64(), rnd64(), rnd64()};
-    rd_rsp_slot <= 3'(rnd(8));
-    rd_rsp_beat <= 1'(rnd(2));
-    rd_rsp_error <= 1'(rnd(2));
+    rd_rsp_data <= {rnd64(STREAM_L2), rnd64(STREAM_L2), rnd64(STREAM_L2), rnd64(STREAM_L2)};
+    rd_rsp_slot <= 3'(rnd(8, STREAM_L2));
+    rd_rsp_beat <= 1'(rnd(2, STREAM_L2));
+    rd_rsp_error <= 1'(rnd(2, STREAM_L2));
 
     if (armed) begin
 
       // LINK STATE
-      if (l2_link_seen && !rd_link_up) forget();
-      else if (!l2_link_seen && rd_link_up && !core_in_reset) begin
+      if (l2_link_seen && !link_up) forget();
+      else if (!l2_link_seen && link_up && !core_in_reset) begin
         l2_link_seen = 1;
         to_grant = l2_credits_at_link_up;
         stale_at_start = l2_stale_at_link_up;
       end
 
       // REQUESTS
-      if (rd_req_valid) take_request(rd_req_data);
+      if (request) take_request(request_data);
 
       for (int s = 0; s < PORTS; s++) begin
         if (l2_unexplained_read[s] >= 0) begin
@@ -156,8 +165,8 @@ module ptw_l2_model (
         foreach (reads[i]) begin
           if (reads[i].held) begin
             reads[i].held = 0;
-            reads[i].due0 = cycle + rnd_range(1, 6);
-            reads[i].due1 = cycle + rnd_range(1, 6);
+            reads[i].due0 = cycle + rnd_range(1, 6, STREAM_L2);
+            reads[i].due1 = cycle + rnd_range(1, 6, STREAM_L2);
           end
         end
         l2_hold_line_release = 0;
@@ -169,8 +178,8 @@ module ptw_l2_model (
       stale_now = 0;
       if (l2_link_seen && stale_at_start > 0) begin
         rd_rsp_valid <= 1'b1;
-        rd_rsp_slot <= 3'(rnd(8));
-        rd_rsp_beat <= 1'(rnd(2));
+        rd_rsp_slot <= 3'(rnd(8, STREAM_L2));
+        rd_rsp_beat <= 1'(rnd(2, STREAM_L2));
         rd_rsp_error <= 1'b0;
         exp_cnt[CNT_STALE_BEATS]++;
         stale_at_start--;
@@ -196,7 +205,7 @@ module ptw_l2_model (
             candidates.push_back(i);
         end
         if (candidates.size() > 0) begin
-          pick = candidates[rnd(candidates.size())];
+          pick = candidates[rnd(candidates.size(), STREAM_L2)];
           rd_rsp_valid <= 1'b1;
           rd_rsp_slot <= 3'(reads[pick].slot);
           if (reads[pick].dup_beat >= 0) begin
@@ -210,7 +219,7 @@ module ptw_l2_model (
           end else begin
             best = NEVER;
             if (!reads[pick].sent0 && reads[pick].due0 <= cycle) best = 0;
-            if (!reads[pick].sent1 && reads[pick].due1 <= cycle && (best == NEVER || rnd(2) == 1)) best = 1;
+            if (!reads[pick].sent1 && reads[pick].due1 <= cycle && (best == NEVER || rnd(2, STREAM_L2) == 1)) best = 1;
             rd_rsp_beat <= 1'(best);
             rd_rsp_data <= best == 0 ? reads[pick].data0 : reads[pick].data1;
             rd_rsp_error <= best == 0 ? reads[pick].err0 : reads[pick].err1;

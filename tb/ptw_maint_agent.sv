@@ -74,8 +74,17 @@ module ptw_maint_agent (
   always @(posedge clk) begin
     longint E;
     bit accept;
+    bit req_ready;
+    bit rsp_valid;
+    bit rsp_ready;
+    logic [15:0] rsp_data;
     E = cycle;
     accept = mnt_req_valid && mnt_req_ready;
+    req_ready = mnt_req_ready;
+    rsp_valid = mnt_rsp_valid;
+    rsp_ready = mnt_rsp_ready;
+    rsp_data = mnt_rsp_data;
+    #(MAINT_STEP_NS);
 
     if (armed && core_in_reset) begin
       // Work in flight is dropped; a command not yet taken is presented again after init
@@ -85,19 +94,19 @@ module ptw_maint_agent (
       end
       rsp_seen = 0;
       previous_ready = 0;
-      taken_edge = cycle;
+      taken_edge = E;
     end else if (armed) begin
 
       // RESPONSE
-      if (mnt_rsp_valid) begin
+      if (rsp_valid) begin
         if (state != WAIT) fail("maintenance response with no command outstanding");
         else begin
-          if (rsp_seen && mnt_rsp_data != held_rsp) fail("mnt_rsp_data changed before it was taken");
+          if (rsp_seen && rsp_data != held_rsp) fail("mnt_rsp_data changed before it was taken");
           if (!rsp_seen) first_response(E);
           rsp_seen = 1;
-          held_rsp = mnt_rsp_data;
-          if (mnt_rsp_ready) begin
-            take_response(E, mnt_rsp_data);
+          held_rsp = rsp_data;
+          if (rsp_ready) begin
+            take_response(E, rsp_data);
             taken_edge = E;
             state = IDLE;
             rsp_seen = 0;
@@ -111,11 +120,11 @@ module ptw_maint_agent (
       // READY RULES
       in_progress = state == WAIT || (state == SEND && beat > 0);
       if (link_up_edge >= 0 && E > link_up_edge + 2) begin
-        if (mnt_req_ready && previous_ready) fail("mnt_req_ready high in two consecutive cycles");
-        if (!in_progress && E > taken_edge + 2 && !mnt_req_ready && !previous_ready)
+        if (req_ready && previous_ready) fail("mnt_req_ready high in two consecutive cycles");
+        if (!in_progress && E > taken_edge + 2 && !req_ready && !previous_ready)
           fail("mnt_req_ready low for two cycles with no command in progress");
       end
-      previous_ready = mnt_req_ready;
+      previous_ready = req_ready;
 
       // REQUEST
       case (state)
@@ -136,7 +145,7 @@ module ptw_maint_agent (
         end
         WAIT: begin
           if (accept) fail("maintenance beat taken while a command was outstanding");
-          if (E > last_beat_edge && mnt_req_ready && !ready_reported) begin
+          if (E > last_beat_edge && req_ready && !ready_reported) begin
             fail("mnt_req_ready high while a command was outstanding");
             ready_reported = 1;
           end
@@ -161,14 +170,14 @@ module ptw_maint_agent (
     if (state == SEND) begin
       mnt_req_valid <= 1'b1;
       mnt_req_data <= beat == 0 ? current.beat0 : current.beat1;
-    end else if (state == WAIT && mnt_q.size() > 0 && chance(mnt_early_percent)) begin
+    end else if (state == WAIT && mnt_q.size() > 0 && chance(mnt_early_percent, STREAM_MAINT)) begin
       mnt_req_valid <= 1'b1;
       mnt_req_data <= mnt_q[0].beat0;
     end else begin
       mnt_req_valid <= 1'b0;
-      mnt_req_data <= {rnd64(), rnd64()};
+      mnt_req_data <= {rnd64(STREAM_MAINT), rnd64(STREAM_MAINT)};
     end
-    mnt_rsp_ready <= !chance(mnt_rsp_hold_percent);
+    mnt_rsp_ready <= !chance(mnt_rsp_hold_percent, STREAM_MAINT);
   end
 
 endmodule

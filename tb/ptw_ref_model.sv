@@ -115,9 +115,11 @@ package ptw_ref_model;
   localparam int FLAG_HISTORY_EDGES = 400;
   localparam int ARBITER_READINGS = 16;
 
-  // Pointers and flags of one reading; several readings are kept where the specification leaves a choice
+  // Pointers and flags of one reading; several readings are kept where the specification leaves a choice.
+  // Each host bank keeps the set of pointer values that it may hold, so that open choices at different banks
+  // add up instead of multiplying: a reading stands for every combination of its banks' values.
   class arbiter_state;
-    int pointer[BANKS];
+    logic [BANKS-1:0] pointers[BANKS];
     flag_setting_t flags[PORTS][$];
     flag_request_t requests[$];  // losers whose flag is set later if it is free then
 
@@ -127,21 +129,34 @@ package ptw_ref_model;
       f.held = 0;
       f.key = '0;
       f.age = 0;
-      for (int b = 0; b < BANKS; b++) pointer[b] = 0;
+      for (int b = 0; b < BANKS; b++) pointers[b] = BANKS'(1);
       for (int p = 0; p < PORTS; p++) flags[p].push_back(f);
     endfunction
 
     function arbiter_state copy();
       arbiter_state c;
       c = new();
-      for (int b = 0; b < BANKS; b++) c.pointer[b] = pointer[b];
+      for (int b = 0; b < BANKS; b++) c.pointers[b] = pointers[b];
       for (int p = 0; p < PORTS; p++) c.flags[p] = flags[p];
       c.requests = requests;
       return c;
     endfunction
 
-    function bit same(arbiter_state o);
-      for (int b = 0; b < BANKS; b++) if (pointer[b] != o.pointer[b]) return 0;
+    // Number of banks whose pointer sets differ, the last of them in bank; above BANKS when the flags differ
+    function int pointer_differences(arbiter_state o, output int bank);
+      int n;
+      n = 0;
+      bank = -1;
+      for (int b = 0; b < BANKS; b++)
+        if (pointers[b] != o.pointers[b]) begin
+          n++;
+          bank = b;
+        end
+      if (!same_flags(o)) return BANKS + 1;
+      return n;
+    endfunction
+
+    function bit same_flags(arbiter_state o);
       for (int p = 0; p < PORTS; p++) begin
         if (flags[p].size() != o.flags[p].size()) return 0;
         foreach (flags[p][i])
@@ -211,6 +226,7 @@ package ptw_ref_model;
   string arbiter_stop_reason = "";
   longint arbiter_slots = 0;
   longint arbiter_choices = 0;  // slots that left more than one reading
+  int arbiter_most = 1;          // readings held at once, at most
 
   // Functions are class methods, so that simulators call them rather than copy them into every caller
   class model;
@@ -805,26 +821,47 @@ package ptw_ref_model;
       return text;
     endfunction
 
-    // Winners of one host slot in reading s, with place[i] the bank of lookup i (-1 at the guest stage)
-    static function automatic void arbitrate(arbiter_state s, longint a, slot_lookup_t look[$], int place[PORTS],
-                                             bit favoured[PORTS], output int winner[BANKS]);
+    // Lookups of the slot that the rule lets win host bank b in reading s, as a mask over look[]
+    static function automatic logic [PORTS-1:0] rule_winners(arbiter_state s, longint a, slot_lookup_t look[$],
+                                                             int place[PORTS], bit favoured[PORTS], int b);
       flag_setting_t f;
       longint best;
-      for (int b = 0; b < BANKS; b++) begin
-        winner[b] = -1;
-        best = 0;
-        foreach (look[i]) begin
-          if (place[i] != b || !favoured[i]) continue;
-          f = s.flag_after(look[i].port, a + 3);
-          if (winner[b] < 0 || f.age < best || (f.age == best && look[i].port < look[winner[b]].port)) begin
-            winner[b] = i;
-            best = f.age;
-          end
+      int first;
+      logic [PORTS-1:0] allowed;
+      first = -1;
+      best = 0;
+      foreach (look[i]) begin
+        if (place[i] != b || !favoured[i]) continue;
+        f = s.flag_after(look[i].port, a + 3);
+        if (first < 0 || f.age < best || (f.age == best && look[i].port < look[first].port)) begin
+          first = i;
+          best = f.age;
         end
-        for (int k = 0; k < BANKS && winner[b] < 0; k++)
-          foreach (look[i])
-            if (place[i] == b && look[i].gbank == (s.pointer[b] + k) % BANKS) winner[b] = i;
       end
+      allowed = '0;
+      if (first >= 0) begin
+        allowed[first] = 1'b1;
+        return allowed;
+      end
+      for (int v = 0; v < BANKS; v++) begin
+        if (!s.pointers[b][v]) continue;
+        first = -1;
+        for (int k = 0; k < BANKS && first < 0; k++)
+          foreach (look[i])
+            if (place[i] == b && look[i].gbank == (v + k) % BANKS) first = i;
+        if (first >= 0) allowed[first] = 1'b1;
+      end
+      return allowed;
+    endfunction
+
+    static function automatic string pointer_str(logic [BANKS-1:0] values);
+      string text;
+      if ($countones(values) == 1) begin
+        for (int v = 0; v < BANKS; v++) if (values[v]) return $sformatf("%0d", v);
+      end
+      text = "";
+      for (int v = 0; v < BANKS; v++) if (values[v]) text = {text, text == "" ? "{" : ",", $sformatf("%0d", v)};
+      return {text, "}"};
     endfunction
 
     // One line per lookup of the slot as reading s sees it, for a disagreement
@@ -835,9 +872,9 @@ package ptw_ref_model;
       flag_setting_t now;
       int place[PORTS];
       bit favoured[PORTS];
-      int winner[BANKS];
+      logic [PORTS-1:0] allowed;
       text = $sformatf("slot admitted at %0d, host arbitration at %0d; pointers", a, a + 5);
-      for (int b = 0; b < BANKS; b++) text = {text, $sformatf(" %0d", s.pointer[b])};
+      for (int b = 0; b < BANKS; b++) text = {text, " ", pointer_str(s.pointers[b])};
       foreach (look[i]) begin
         answer = "no RETRY 1";
         if (look[i].lost) answer = "RETRY 1";
@@ -852,10 +889,11 @@ package ptw_ref_model;
                 $sformatf("; flag after %0d %s, after %0d %s; %s", look[i].accept_edge, flag_str(mark), a + 3,
                           flag_str(now), favoured[i] ? "priority" : "round robin")};
       end
-      arbitrate(s, a, look, place, favoured, winner);
-      for (int b = 0; b < BANKS; b++)
-        if (winner[b] >= 0)
-          text = {text, $sformatf("\n    host bank %0d: the rule gives port %0d", b, look[winner[b]].port)};
+      for (int b = 0; b < BANKS; b++) begin
+        allowed = rule_winners(s, a, look, place, favoured, b);
+        foreach (look[i])
+          if (allowed[i]) text = {text, $sformatf("\n    host bank %0d: the rule allows port %0d", b, look[i].port)};
+      end
       return text;
     endfunction
 
@@ -876,10 +914,14 @@ package ptw_ref_model;
       int count;
       int total;
       int combo;
+      int bank;
       bit fits;
       bit fresh;
+      bit merged;
+      bit open_pointer;
       flag_setting_t mark;
       flag_setting_t now;
+      logic [PORTS-1:0] allowed;
       string reason;
 
       if (!arbiter_on) return "";
@@ -923,15 +965,33 @@ package ptw_ref_model;
             if (favour_count[i] == 2) favoured[i] = combo % 2 == 0;
             combo /= favour_count[i];
           end
-          arbitrate(readings[r], a, look, place, favoured, winner);
+
+          // Every lookup at a bank loses but one, and that one is allowed by the rule
           fits = 1;
-          foreach (look[i])
-            if (place[i] < 0 ? look[i].lost : (winner[place[i]] == i) == look[i].lost) fits = 0;
+          foreach (look[i]) if (place[i] < 0 && look[i].lost) fits = 0;
+          for (int b = 0; b < BANKS && fits; b++) begin
+            winner[b] = -1;
+            count = 0;
+            foreach (look[i])
+              if (place[i] == b) begin
+                count++;
+                if (!look[i].lost) begin
+                  if (winner[b] >= 0) fits = 0;
+                  winner[b] = i;
+                end
+              end
+            if (count == 0) continue;
+            if (winner[b] < 0) fits = 0;
+            else begin
+              allowed = rule_winners(readings[r], a, look, place, favoured, b);
+              if (!allowed[winner[b]]) fits = 0;
+            end
+          end
           if (!fits) continue;
 
           t = readings[r].copy();
           for (int b = 0; b < BANKS; b++)
-            if (winner[b] >= 0 && !favoured[winner[b]]) t.pointer[b] = (look[winner[b]].gbank + 1) % BANKS;
+            if (winner[b] >= 0 && !favoured[winner[b]]) t.pointers[b] = BANKS'(1) << ((look[winner[b]].gbank + 1) % BANKS);
           grown.delete();
           grown.push_back(t);
           foreach (look[i]) begin
@@ -951,11 +1011,23 @@ package ptw_ref_model;
                 grown[g].requests.push_back('{port: look[i].port, key: look[i].key, at_edge: a + 10});
             grown[g].settle(a + 8);
             fresh = 1;
-            foreach (next[k]) if (next[k].same(grown[g])) fresh = 0;
+            foreach (next[k]) if (next[k].pointer_differences(grown[g], bank) == 0) fresh = 0;
             if (fresh) next.push_back(grown[g]);
           end
         end
       end
+
+      // Readings that differ only in one bank's pointer become one reading
+      do begin
+        merged = 0;
+        for (int i = 0; i < next.size() && !merged; i++)
+          for (int j = i + 1; j < next.size() && !merged; j++)
+            if (next[i].pointer_differences(next[j], bank) <= 1) begin
+              if (bank >= 0) next[i].pointers[bank] |= next[j].pointers[bank];
+              next.delete(j);
+              merged = 1;
+            end
+      end while (merged);
 
       if (next.size() == 0) begin
         reason = slot_trace(readings[0], a, look);
@@ -964,13 +1036,17 @@ package ptw_ref_model;
         arbiter_on = 0;
         return reason;
       end
-      if (next.size() > 1) arbiter_choices++;
+      open_pointer = 0;
+      foreach (next[k])
+        for (int b = 0; b < BANKS; b++) if ($countones(next[k].pointers[b]) > 1) open_pointer = 1;
+      if (next.size() > 1 || open_pointer) arbiter_choices++;
       if (next.size() > ARBITER_READINGS) begin
         arbiter_on = 0;
         arbiter_stop_reason = $sformatf("%0d readings after the slot admitted at %0d", next.size(), a);
         return "";
       end
       readings = next;
+      if (readings.size() > arbiter_most) arbiter_most = readings.size();
       return "";
     endfunction
 
@@ -1172,11 +1248,6 @@ package ptw_ref_model;
 
   function automatic string flag_str(flag_setting_t f);
     return model::flag_str(f);
-  endfunction
-
-  function automatic void arbitrate(arbiter_state s, longint a, slot_lookup_t look[$], int place[PORTS],
-                                    bit favoured[PORTS], output int winner[BANKS]);
-    model::arbitrate(s, a, look, place, favoured, winner);
   endfunction
 
   function automatic string places_str(logic [8:0] places);

@@ -146,7 +146,7 @@ module ptw_ring_master (
       ring_in_data <= current.data;
     end else begin
       ring_in_valid <= 1'b0;
-      ring_in_data <= 32'(rnd64());
+      ring_in_data <= 32'(rnd64(STREAM_RING));
     end
   end
 

@@ -161,7 +161,7 @@ module ptw_scoreboard (
     admissions[p].push_back(admission);
     if (kind == KIND_RETRY && replay_enable != 0) begin
       replay_q[p].push_back(pd.req);
-      replay_due[p].push_back(code == 2 && chance(walk_retry_wait) ? -1 : E);
+      replay_due[p].push_back(code == 2 && chance(walk_retry_wait, STREAM_SCOREBOARD) ? -1 : E);
     end
 
     case (kind)

@@ -205,11 +205,12 @@ module ptw_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    junk_valid <= 8'(rnd64());
-    junk_data <= {rnd64(), rnd64(), rnd64(), rnd64(), rnd64(), rnd64(), rnd64(), rnd64(), rnd64(), rnd64()};
-    junk_mnt <= {rnd64(), rnd64()};
-    junk_beat <= {rnd64(), rnd64(), rnd64(), rnd64()};
-    junk_bits <= 8'(rnd64());
+    junk_valid <= 8'(rnd64(STREAM_JUNK));
+    junk_data <= {rnd64(STREAM_JUNK), rnd64(STREAM_JUNK), rnd64(STREAM_JUNK), rnd64(STREAM_JUNK), rnd64(STREAM_JUNK),
+                  rnd64(STREAM_JUNK), rnd64(STREAM_JUNK), rnd64(STREAM_JUNK), rnd64(STREAM_JUNK), rnd64(STREAM_JUNK)};
+    junk_mnt <= {rnd64(STREAM_JUNK), rnd64(STREAM_JUNK)};
+    junk_beat <= {rnd64(STREAM_JUNK), rnd64(STREAM_JUNK), rnd64(STREAM_JUNK), rnd64(STREAM_JUNK)};
+    junk_bits <= 8'(rnd64(STREAM_JUNK));
     if (errors >= error_limit) begin
       $display("BENCH FAIL: %0d errors", errors);
       $finish;
@@ -218,8 +219,38 @@ module ptw_tb;
 
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
-    junk_ring <= 32'(rnd64());
-    junk_ring_valid <= 1'(rnd64());
+    junk_ring <= 32'(rnd64(STREAM_RING_JUNK));
+    junk_ring_valid <= 1'(rnd64(STREAM_RING_JUNK));
+  end
+
+  // STEP CLOCKS
+  // Sequences wait for edges of these copies, which come after every other bench process has acted.
+  logic step_clk;
+  logic ring_step_clk;
+
+  initial begin
+    step_clk = 1'b0;
+    ring_step_clk = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    #(SEQUENCE_STEP_NS);
+    step_clk = 1'b1;
+  end
+
+  always @(negedge clk) begin
+    #(SEQUENCE_STEP_NS);
+    step_clk = 1'b0;
+  end
+
+  always @(posedge ring_clk) begin
+    #(SEQUENCE_STEP_NS);
+    ring_step_clk = 1'b1;
+  end
+
+  always @(negedge ring_clk) begin
+    #(SEQUENCE_STEP_NS);
+    ring_step_clk = 1'b0;
   end
 
   // CONSTANTS OF THE SCENARIOS
@@ -241,11 +272,11 @@ module ptw_tb;
 
   // TIMING HELPERS
   task automatic clocks(int n);
-    repeat (n) @(posedge clk);
+    repeat (n) @(posedge step_clk);
   endtask
 
   task automatic ring_clocks(int n);
-    repeat (n) @(posedge ring_clk);
+    repeat (n) @(posedge ring_step_clk);
   endtask
 
   // Changes that every core model must see on the same edge are made between edges
@@ -254,10 +285,10 @@ module ptw_tb;
   endtask
 
   task automatic finish_run();
-    repeat (4) @(posedge clk);
+    repeat (4) @(posedge step_clk);
     if (arbiter_stop_reason != "") fail({"host arbitration not followed after ", arbiter_stop_reason});
-    note($sformatf("host arbitration: %0d slots replayed, %0d left more than one reading", arbiter_slots,
-                   arbiter_choices));
+    note($sformatf("host arbitration: %0d slots replayed, %0d left more than one reading, %0d held at most",
+                   arbiter_slots, arbiter_choices, arbiter_most));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
@@ -266,20 +297,20 @@ module ptw_tb;
   // RESETS
   // Both are asynchronous inputs, so they change away from the clock edges.
   task automatic core_reset_pulse(int edges);
-    @(posedge clk);
+    @(posedge step_clk);
     #(period_ns * 0.3);
     rst_n = 1'b0;
-    repeat (edges) @(posedge clk);
+    repeat (edges) @(posedge step_clk);
     #(period_ns * 0.6);
     rst_n = 1'b1;
   endtask
 
   task automatic ring_reset_pulse(int edges);
-    @(posedge ring_clk);
+    @(posedge ring_step_clk);
     #(ring_period_ns * 0.4);
     ring_rst_n = 1'b0;
     ring_frames_free = 1;
-    repeat (edges) @(posedge ring_clk);
+    repeat (edges) @(posedge ring_step_clk);
     #(ring_period_ns * 0.3);
     ring_rst_n = 1'b1;
     ring_clocks(3);
@@ -290,7 +321,7 @@ module ptw_tb;
     int n;
     n = 0;
     while (!(rst_n && !core_in_reset && link_up_edge >= 0 && l2_walker_credits >= l2_credits_at_link_up)) begin
-      @(posedge clk);
+      @(posedge step_clk);
       n++;
       if (n > 3000) begin
         fail("init did not finish");
@@ -304,12 +335,12 @@ module ptw_tb;
     ring_rst_n = 1'b0;
     fork
       begin
-        repeat (RESET_EDGES) @(posedge clk);
+        repeat (RESET_EDGES) @(posedge step_clk);
         #(period_ns * 0.4);
         rst_n = 1'b1;
       end
       begin
-        repeat (RING_RESET_EDGES) @(posedge ring_clk);
+        repeat (RING_RESET_EDGES) @(posedge ring_step_clk);
         #(ring_period_ns * 0.2);
         ring_rst_n = 1'b1;
       end
@@ -330,7 +361,7 @@ module ptw_tb;
     int n;
     n = 0;
     while (ring_rsp_q.size() == 0) begin
-      @(posedge clk);
+      @(posedge step_clk);
       n++;
       if (n > 20000) begin
         fail("ring access never finished");
@@ -416,7 +447,7 @@ module ptw_tb;
     int n;
     n = 0;
     do begin
-      @(posedge clk);
+      @(posedge step_clk);
       n++;
       if (n > 60000) begin
         fail("maintenance queue never drained");
@@ -489,7 +520,7 @@ module ptw_tb;
     bit busy;
     n = 0;
     forever begin
-      @(posedge clk);
+      @(posedge step_clk);
       busy = send_pending() != 0 || outstanding_fixed != 0 || outstanding_walks != 0 || mnt_busy != 0;
       for (int p = 0; p < PORTS; p++) busy |= port_holding[p];
       if (!busy) break;
@@ -500,7 +531,7 @@ module ptw_tb;
         finish_run();
       end
     end
-    repeat (4) @(posedge clk);
+    repeat (4) @(posedge step_clk);
   endtask
 
   task automatic send(int port, lookup_req_t r);
@@ -580,12 +611,12 @@ module ptw_tb;
     set_ctx(CTX_PAGE);
   endtask
 
-  function automatic logic [3:0] random_access();
-    case (rnd(8))
+  function automatic logic [3:0] random_access(int stream = STREAM_SEQUENCE);
+    case (rnd(8, stream))
       0: return 4'b0010;
       1: return 4'b0100;
       2: return 4'b1001;
-      3: return 4'(rnd(16));
+      3: return 4'(rnd(16, stream));
       default: return 4'b0001;
     endcase
   endfunction
@@ -606,10 +637,10 @@ module ptw_tb;
   // Idle ports show ready on every other edge, all together
   task automatic check_ready_pattern();
     logic [7:0] previous;
-    @(posedge clk);
+    @(posedge step_clk);
     previous = lk_req_ready;
     repeat (16) begin
-      @(posedge clk);
+      @(posedge step_clk);
       if ((lk_req_ready != 8'h00 && lk_req_ready != 8'hFF) || lk_req_ready == previous)
         fail($sformatf("idle lookup ready %b after %b; expected all ports together on alternate edges", lk_req_ready, previous));
       previous = lk_req_ready;
@@ -698,20 +729,23 @@ module ptw_tb;
   endtask
 
   // RANDOM TRAFFIC
-  function automatic lookup_req_t random_lookup(int miss_a, int miss_b);
+  function automatic lookup_req_t random_lookup(int miss_a, int miss_b, int stream = STREAM_SEQUENCE);
     int r;
     int index;
-    r = int'(rnd(100));
-    if (r < 50) return pair_req(int'(rnd(BANKS)), int'(rnd(BANKS)), int'(rnd(32)), random_access());
-    if (r < 56) return make_req(pair_gvpn(int'(rnd(BANKS)), int'(rnd(BANKS)), int'(rnd(32))), ASID_B, VM_A, random_access());
-    if (r < 62) return make_req(pair_gvpn(3, 0, int'(rnd(301))), ASID_A, VM_A, random_access());
-    index = int'(rnd(miss_a));
-    if (r < 78) return make_req(miss_gvpns[index], ASID_A, VM_A, random_access());
-    index = miss_a + int'(rnd(miss_b));
-    if (r < 84 && miss_b > 0) return make_req(miss_gvpns[index], ASID_B, VM_A, random_access());
-    if (r < 88) return make_req(36'(rnd64()), ASID_A, VM_B, random_access());
-    if (r < 91) return make_req(36'(rnd64()), ASID_A, VM_C, random_access());
-    return make_req(36'(rnd64()), ASID_A, VM_A, random_access());
+    r = int'(rnd(100, stream));
+    if (r < 50)
+      return pair_req(int'(rnd(BANKS, stream)), int'(rnd(BANKS, stream)), int'(rnd(32, stream)), random_access(stream));
+    if (r < 56)
+      return make_req(pair_gvpn(int'(rnd(BANKS, stream)), int'(rnd(BANKS, stream)), int'(rnd(32, stream))), ASID_B, VM_A,
+                      random_access(stream));
+    if (r < 62) return make_req(pair_gvpn(3, 0, int'(rnd(301, stream))), ASID_A, VM_A, random_access(stream));
+    index = int'(rnd(miss_a, stream));
+    if (r < 78) return make_req(miss_gvpns[index], ASID_A, VM_A, random_access(stream));
+    index = miss_a + int'(rnd(miss_b, stream));
+    if (r < 84 && miss_b > 0) return make_req(miss_gvpns[index], ASID_B, VM_A, random_access(stream));
+    if (r < 88) return make_req(36'(rnd64(stream)), ASID_A, VM_B, random_access(stream));
+    if (r < 91) return make_req(36'(rnd64(stream)), ASID_A, VM_C, random_access(stream));
+    return make_req(36'(rnd64(stream)), ASID_A, VM_A, random_access(stream));
   endfunction
 
   task automatic random_setup();
@@ -756,11 +790,17 @@ module ptw_tb;
   longint max_install_latency;
   longint max_inval_latency;
 
+  // Traffic threads run beside the sequence, so they act at a step of their own and draw their own numbers
+  task automatic traffic_step();
+    @(posedge clk);
+    #(TRAFFIC_STEP_NS);
+  endtask
+
   task automatic background_traffic(int miss_a, int miss_b);
     while (traffic_on) begin
       for (int p = 0; p < PORTS; p++)
-        if (send_q[p].size() < 2 && replay_q[p].size() < 3) send(p, random_lookup(miss_a, miss_b));
-      @(posedge clk);
+        if (send_q[p].size() < 2 && replay_q[p].size() < 3) send(p, random_lookup(miss_a, miss_b, STREAM_TRAFFIC));
+      traffic_step();
     end
   endtask
 
@@ -900,7 +940,7 @@ module ptw_tb;
     int n;
     n = 0;
     while (walk_active[port] != 0 || outstanding_fixed != 0) begin
-      @(posedge clk);
+      @(posedge step_clk);
       n++;
       if (n > 20000) begin
         fail($sformatf("walk on port %0d never completed", port));
@@ -947,7 +987,7 @@ module ptw_tb;
     // Error in the middle of a walk
     seen_before = l2_reads_slot[6];
     send(6, make_req(miss_gvpns[9], ASID_A, VM_A, 4'b0001));
-    while (l2_reads_slot[6] < seen_before + 3) @(posedge clk);
+    while (l2_reads_slot[6] < seen_before + 3) @(posedge step_clk);
     l2_error_next[6] = 1;
     wait_quiet(4000);
     l2_error_next[6] = 0;
@@ -1098,7 +1138,7 @@ module ptw_tb;
     // A walk held on its last read shows in STATUS
     l2_hold_next[7] = 400;
     send(7, make_req(miss_gvpns[3], ASID_A, VM_A, 4'b0001));
-    while (walk_active[7] == 0) @(posedge clk);
+    while (walk_active[7] == 0) @(posedge step_clk);
     clocks(60);
     reg_expect(REG_STATUS, status_expected(), "STATUS with a walk outstanding");
     wait_quiet(4000);
@@ -1113,7 +1153,7 @@ module ptw_tb;
     second_reads = exp_cnt[CNT_READS] - before_reads - first_reads;
     check_counters("ring counters", cache_hits);
     note($sformatf("repeated walk: %0d reads, then %0d; WALK_CACHE_HITS %0d", first_reads, second_reads, cache_hits));
-    if (cache_hits == 0 || second_reads >= first_reads) fail("a repeated walk did not use the walk cache");
+    if (second_reads != 6) fail($sformatf("a repeated walk made %0d reads, not the six left by the walk cache", second_reads));
     clear_counters();
   endtask
 
@@ -1148,7 +1188,7 @@ module ptw_tb;
       reads = 0;
       for (int s = 0; s < PORTS; s++) if (l2_outstanding[s] != 0) reads = 1;
       if (reads && outstanding_walks > 1 && n > 100) break;
-      @(posedge clk);
+      @(posedge step_clk);
       n++;
     end
     if (n >= 2000) fail("no walk with a read outstanding before the core reset");
@@ -1182,11 +1222,11 @@ module ptw_tb;
     ring_result(r);
     if (r.status != 2) fail($sformatf("ring access during core reset answered status %0d", r.status));
     if (r.latency > 7) fail($sformatf("status 2 sampled %0d ring cycles after the header was sent", r.latency));
-    while (!rst_n) @(posedge clk);
+    while (!rst_n) @(posedge step_clk);
     wait_init();
 
     // Accesses presented in the first cycle after the reset ends
-    @(posedge clk);
+    @(posedge step_clk);
     #(period_ns * 0.3);
     rst_n = 1'b0;
     clocks(8);
@@ -1199,7 +1239,7 @@ module ptw_tb;
     raw_slot = 3'h3;
     raw_beat = 1'b1;
     ring_send(0, ring_header(NODE_ID, 0, 0, 0, REG_ID), 32'h0);
-    @(posedge clk);
+    @(posedge step_clk);
     #(period_ns * 0.1);
     raw_beat = 1'b0;
     ring_read_after_reset("ring access right after core reset");
@@ -1209,7 +1249,7 @@ module ptw_tb;
     #(period_ns * 0.2);
     raw_slot = 3'h6;
     raw_beat = 1'b1;
-    @(posedge clk);
+    @(posedge step_clk);
     #(period_ns * 0.1);
     raw_beat = 1'b0;
     exp_cnt[CNT_STALE_BEATS]++;
@@ -1252,14 +1292,25 @@ module ptw_tb;
       for (int k = 0; k < 15; k++) send(p, random_lookup(32, 8));
     wait_quiet(20000);
     check_counters("after the reset loop", cache_hits);
+
+    // A core reset while every bank holds ranges in eight sets; init clears them all, so every former hit walks
+    note("core reset with every bank in use");
+    core_reset_pulse(RESET_EDGES);
+    wait_init();
+    for (int gb = 0; gb < BANKS; gb++)
+      for (int hb = 0; hb < BANKS; hb++) send((gb + hb) % PORTS, pair_req(gb, hb, 11, 4'b0001));
+    wait_quiet(20000);
+    check_counters("after a reset with every bank in use", cache_hits);
   endtask
 
   // RING RESET
   task automatic pair_traffic();
     while (traffic_on) begin
       for (int p = 0; p < PORTS; p++)
-        if (send_q[p].size() < 2) send(p, pair_req(int'(rnd(BANKS)), int'(rnd(BANKS)), int'(rnd(PAIR_PAGES)), 4'b0001));
-      @(posedge clk);
+        if (send_q[p].size() < 2)
+          send(p, pair_req(int'(rnd(BANKS, STREAM_TRAFFIC)), int'(rnd(BANKS, STREAM_TRAFFIC)),
+                           int'(rnd(PAIR_PAGES, STREAM_TRAFFIC)), 4'b0001));
+      traffic_step();
     end
   endtask
 
@@ -1284,7 +1335,7 @@ module ptw_tb;
       fork
         ring_reset_pulse(offset % 3 == 0 ? RING_RESET_EDGES : RING_RESET_EDGES + 1);
       join_none
-      while (ring_rst_n) @(posedge ring_clk);
+      while (ring_rst_n) @(posedge ring_step_clk);
       ring_send(0, ring_header(NODE_ID, 0, 0, 0, REG_CTX_LO), 32'h0);
       ring_result(r);
       if (!r.lost && r.status != 0) fail($sformatf("ring write cut by a ring reset answered status %0d", r.status));
@@ -1309,20 +1360,20 @@ module ptw_tb;
     garbage = 1;
     garbage_ring = 1;
     clocks(40);
-    @(posedge clk);
+    @(posedge step_clk);
     #(period_ns * 0.3);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     garbage_ring = 0;
     fork
       begin
-        repeat (RESET_EDGES) @(posedge clk);
+        repeat (RESET_EDGES) @(posedge step_clk);
         #(period_ns * 0.5);
         rst_n = 1'b1;
         garbage = 0;
       end
       begin
-        repeat (RING_RESET_EDGES) @(posedge ring_clk);
+        repeat (RING_RESET_EDGES) @(posedge ring_step_clk);
         #(ring_period_ns * 0.5);
         ring_rst_n = 1'b1;
       end
@@ -1360,7 +1411,7 @@ module ptw_tb;
     index = rsp_log.size();
     n = 0;
     forever begin
-      @(posedge clk);
+      @(posedge step_clk);
       n++;
       while (index < rsp_log.size()) begin
         if (rsp_log[index].port == port && rsp_log[index].req == a && !rsp_log[index].rsp[58]) begin
@@ -1414,6 +1465,11 @@ module ptw_tb;
     miss_gvpns.delete();
     build_guest_tables(VM_A, ASID_A, 2, 0);
     for (int k = 0; k < 4; k++) isolated[k] = isolated_gvpn(k);
+
+    // The first walk of every slot after the reset is a host walk of a guest range's output
+    for (int p = 0; p < PORTS; p++) send(p, pair_req(p, 7, p, 4'b0001));
+    wait_quiet(4000);
+
     log_responses = 1;
     rsp_log.delete();
 
@@ -1466,7 +1522,7 @@ module ptw_tb;
       l2_hold_line_active = 1;
       seen_before = l2_hold_line_seen;
       send(2, make_req(isolated[k], ASID_A, VM_A, 4'b0001));
-      while (l2_hold_line_seen == seen_before) @(posedge clk);
+      while (l2_hold_line_seen == seen_before) @(posedge step_clk);
       move_leaf_table(VM_A, ASID_A, isolated[k]);
       mnt_post(invalidate_beat(next_tag(), 1, VM_B, 16'h0, '0), '0, 1);
       clocks(release_delay);
@@ -1613,7 +1669,7 @@ module ptw_tb;
     for (int p = 0; p < PORTS; p++) begin
       l2_hold_next[p] = 600;
       send(p, make_req(miss_gvpns[p], ASID_A, VM_HIGH, 4'b0001));
-      while (walk_active[p] == 0) @(posedge clk);
+      while (walk_active[p] == 0) @(posedge step_clk);
       mnt_post(invalidate_beat(next_tag(), 2, VM_C, 16'h0, pair_gvpn(p, 0, 0)), '0, 1);
       wait_quiet(8000);
     end
@@ -1623,7 +1679,7 @@ module ptw_tb;
 
 
   task automatic wait_walk_free(int port);
-    while (walk_active[port] != 0) @(posedge clk);
+    while (walk_active[port] != 0) @(posedge step_clk);
   endtask
 
   // RUN
@@ -1725,7 +1781,7 @@ module ptw_tb;
 
     fork
       begin
-        repeat (budget) @(posedge clk);
+        repeat (budget) @(posedge step_clk);
         fail($sformatf("watchdog: the run did not finish in %0d cycles", budget));
         finish_run();
       end

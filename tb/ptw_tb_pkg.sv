@@ -84,8 +84,28 @@ package ptw_tb_pkg;
   string test_name;
 
   // RANDOM NUMBERS
-  // An own generator keeps the sequence equal in every simulator for one seed.
-  longint unsigned rng_state;
+  // Each process draws from a stream of its own, so that the numbers it gets do not depend on the order in
+  // which a simulator runs the processes of one edge. That order changes with the design under test.
+  localparam int STREAM_SEQUENCE = 0;
+  localparam int STREAM_TRAFFIC = 1;
+  localparam int STREAM_SCOREBOARD = 2;
+  localparam int STREAM_L2 = 3;
+  localparam int STREAM_MAINT = 4;
+  localparam int STREAM_RING = 5;
+  localparam int STREAM_JUNK = 6;
+  localparam int STREAM_RING_JUNK = 7;
+  localparam int STREAM_CORE = 8;  // one per port from here
+  localparam int STREAMS = STREAM_CORE + PORTS;
+  longint unsigned rng_state[STREAMS];
+
+  // STEPS AFTER A CLOCK EDGE
+  // Bench processes sample the block's outputs at the edge and act at their own step after it, one process
+  // kind a step, so that whatever one of them changes in shared state is seen the same way in every run.
+  localparam real L2_STEP_NS = 0.01;
+  localparam real MAINT_STEP_NS = 0.02;
+  localparam real CORE_STEP_NS = 0.03;
+  localparam real SEQUENCE_STEP_NS = 0.04;
+  localparam real TRAFFIC_STEP_NS = 0.05;
 
   // SHARED AGENT STATE
   // Requests waiting to be sent per port; retried lookups go to the replay queue first.
@@ -220,28 +240,30 @@ package ptw_tb_pkg;
     endfunction
 
     static function automatic void rng_seed(longint unsigned seed);
-      rng_state = seed * 64'h9E37_79B9_7F4A_7C15 + 64'h2545_F491_4F6C_DD1D;
-      if (rng_state == 0) rng_state = 64'h1;
+      for (int k = 0; k < STREAMS; k++) begin
+        rng_state[k] = (seed * 64'h9E37_79B9_7F4A_7C15 + 64'h2545_F491_4F6C_DD1D) ^ (longint'(k) * 64'hD1B5_4A32_D192_ED03);
+        if (rng_state[k] == 0) rng_state[k] = 64'h1;
+      end
     endfunction
 
-    static function automatic longint unsigned rnd64();
-      rng_state = rng_state ^ (rng_state >> 12);
-      rng_state = rng_state ^ (rng_state << 25);
-      rng_state = rng_state ^ (rng_state >> 27);
-      return rng_state * 64'h2545_F491_4F6C_DD1D;
+    static function automatic longint unsigned rnd64(int stream);
+      rng_state[stream] = rng_state[stream] ^ (rng_state[stream] >> 12);
+      rng_state[stream] = rng_state[stream] ^ (rng_state[stream] << 25);
+      rng_state[stream] = rng_state[stream] ^ (rng_state[stream] >> 27);
+      return rng_state[stream] * 64'h2545_F491_4F6C_DD1D;
     endfunction
 
-    static function automatic int unsigned rnd(int unsigned n);
+    static function automatic int unsigned rnd(int unsigned n, int stream);
       if (n == 0) return 0;
-      return int'(rnd64() % longint'(n));
+      return int'(rnd64(stream) % longint'(n));
     endfunction
 
-    static function automatic int rnd_range(int lo, int hi);
-      return lo + int'(rnd(hi - lo + 1));
+    static function automatic int rnd_range(int lo, int hi, int stream);
+      return lo + int'(rnd(hi - lo + 1, stream));
     endfunction
 
-    static function automatic bit chance(int percent);
-      return rnd(100) < percent;
+    static function automatic bit chance(int percent, int stream);
+      return rnd(100, stream) < percent;
     endfunction
 
     // INDEX HASH
@@ -388,20 +410,20 @@ package ptw_tb_pkg;
     bench::rng_seed(seed);
   endfunction
 
-  function automatic longint unsigned rnd64();
-    return bench::rnd64();
+  function automatic longint unsigned rnd64(int stream = STREAM_SEQUENCE);
+    return bench::rnd64(stream);
   endfunction
 
-  function automatic int unsigned rnd(int unsigned n);
-    return bench::rnd(n);
+  function automatic int unsigned rnd(int unsigned n, int stream = STREAM_SEQUENCE);
+    return bench::rnd(n, stream);
   endfunction
 
-  function automatic int rnd_range(int lo, int hi);
-    return bench::rnd_range(lo, hi);
+  function automatic int rnd_range(int lo, int hi, int stream = STREAM_SEQUENCE);
+    return bench::rnd_range(lo, hi, stream);
   endfunction
 
-  function automatic bit chance(int percent);
-    return bench::chance(percent);
+  function automatic bit chance(int percent, int stream = STREAM_SEQUENCE);
+    return bench::chance(percent, stream);
   endfunction
 
   function automatic logic [8:0] set_index(logic [35:0] page, logic [15:0] vmid);

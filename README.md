@@ -45,7 +45,8 @@ The RTL is frozen at commit 3d9311e, the last commit that changed `rtl/`.
 | hold at every corner, 8 ps uncertainty | no negative slack | +3.7 ps | sign-off `slack` on 4c65a28's layout |
 | port registers against the mean clock arrival | within 45 ps | passes | sign-off `clocks` on 4c65a28's layout |
 | clock slew at register pins | at most 60 ps | **102.4 ps at 14 of 23,819 pins** (TT) | sign-off `clocks` on 4c65a28's layout |
-| gate-level runs of the bench | pass | the final netlist failed the maint run on the layout of 2db1dcc; not run since | sign-off `gatesim` (earlier run) |
+| gate-level runs of the bench | pass | failed maint on 2db1dcc's final netlist (a bench fault, fixed); sign-off gatesim not run since | sign-off `gatesim` (earlier run) |
+| mutants caught | 85% of all, 70% in control | 28 of 30, 18 of 20 in control | sign-off `--only bench,mutants,coverage` with the fixed testbench |
 | starting utilization | 62% | 62.0% (scan flops counted) | `make check-utilization` |
 | outline | 1.4:1, die at most 84,950 um2 | 344.736 x 246.240 um, 84,888 um2, 1.4000:1 | sign-off `goals` figures on afa653a's layout |
 | router DRC and global-route overflow | clean | 0 violations; 63 gcell edges one or two tracks into the router's reserve, none short of a free track | `make route` on c44c106 |
@@ -63,11 +64,16 @@ Each miss stands in `signoff/pending` with its figure and reason.
 - **Clock slew** at 14 lookup valid and ready registers, which the step that
   moves port registers on no gate hung on far clock nets (102.4 ps against
   60 ps at TT). The fix is a distance limit in that step.
-- **Gate-level maint run** on the final netlist: a testbench change is in
-  work and not landed.
-- **Surviving mutants** (ring acknowledge reset value, host-range fault code,
-  walk cache fill block, a walk's final-level test, one bank's clear
-  operation): better tests are in work and not landed.
+- **Gate-level maint run** on the final netlist: the cause was the bench
+  (its traffic depended on the simulator's process order, and its
+  host-arbitration model kept too many readings). The testbench is fixed and
+  passes every run on the RTL and both netlists of 2db1dcc off sign-off's
+  command lines; sign-off's gatesim has not run since.
+- **Surviving mutants**: one bank's clear operation and a walk-cache pair
+  fault are now caught (reset_core, ring). The ring acknowledge's reset
+  value, the host-range fault code and the walk cache's fill block cannot
+  be reached from the ports, and a walk's final-level mutant is equivalent;
+  review rows for them are still to be written.
 - **Global routing** leaves 63 gcell edges in the 10% reserve of the layer
   adjustment (none short of a free track); detailed routing closes.
 - **Clock insertion**: about 400 ps at SS from the tree builder; a trunk of
