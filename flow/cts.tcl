@@ -33,7 +33,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # PORT REGISTERS AT THE MEAN
-balance_port_clocks $port_clock_target $port_clock_lowest $port_clock_tolerance
+balance_port_clocks $port_clock_target $port_clock_lowest $port_clock_tolerance $port_clock_slew_limit
 estimate_parasitics -placement
 
 # SCAN ORDER

@@ -222,6 +222,20 @@ proc nets_above {iterm} {
   return $chain
 }
 
+# The worst clock slew at the loads of a net, at the slow corner.
+proc net_clock_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [get_pins -quiet "[timer_name $inst]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} { error "no timing pin for [$inst getName]/[[$iterm getMTerm] getName]" }
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
 proc group_offset {pins mean} {
   set sum 0.0
   foreach pin $pins { set sum [expr {$sum + [clock_arrival $pin] - $mean}] }
@@ -230,7 +244,10 @@ proc group_offset {pins mean} {
 
 # Each step up is measured on new estimates rather than foretold, since the
 # wire from the higher net to the gate is not known before it is made.
-proc balance_port_clocks {target lowest tolerance} {
+# A move that takes the new net's slew over the limit is undone: the 14
+# lookup valid and ready registers that an earlier version moved one by one
+# onto a single far leaf net broke sign-off's clock slew limit there.
+proc balance_port_clocks {target lowest tolerance slew_limit} {
   lassign [register_arrivals] means registers
   set clocks {}
   set groups {}
@@ -257,7 +274,7 @@ proc balance_port_clocks {target lowest tolerance} {
       $pin connect [lindex $chain $level+1 0]
       estimate_parasitics -placement
       set next [group_offset $pins $mean]
-      if {$next < $lowest} {
+      if {$next < $lowest || [net_clock_slew [$pin getNet]] > $slew_limit} {
         $pin disconnect
         $pin connect [lindex $chain $level 0]
         estimate_parasitics -placement
@@ -267,7 +284,7 @@ proc balance_port_clocks {target lowest tolerance} {
       set offset $next
     }
     if {$offset > $target + $tolerance} {
-      set offset [move_to_nearby_net $gate $pins $mean $offset $target $tolerance $lowest]
+      set offset [move_to_nearby_net $gate $pins $mean $offset $target $tolerance $lowest $slew_limit]
     }
     if {$offset == $start} continue
     incr moved
@@ -309,7 +326,7 @@ proc gate_above_net {net} {
   return ""
 }
 
-proc move_to_nearby_net {gate pins mean offset target tolerance lowest} {
+proc move_to_nearby_net {gate pins mean offset target tolerance lowest slew_limit} {
   set pin [$gate findITerm CLK]
   set home [$pin getNet]
   set here [clock_arrival [get_pins "[$gate getName]/CLK"]]
@@ -322,12 +339,13 @@ proc move_to_nearby_net {gate pins mean offset target tolerance lowest} {
     if {$net eq $home || $time > $wanted || $time < $wanted - 20} continue
     lappend candidates [list $net [expr {abs($x - $gx) + abs($y - $gy)}]]
   }
-  foreach candidate [lrange [lsort -integer -index 1 $candidates] 0 3] {
+  foreach candidate [lrange [lsort -integer -index 1 $candidates] 0 7] {
     $pin disconnect
     $pin connect [lindex $candidate 0]
     estimate_parasitics -placement
     set next [group_offset $pins $mean]
-    if {$next >= $lowest && $next <= $target + $tolerance} { return $next }
+    if {$next >= $lowest && $next <= $target + $tolerance
+        && [net_clock_slew [lindex $candidate 0]] <= $slew_limit} { return $next }
   }
   $pin disconnect
   $pin connect $home

@@ -12,6 +12,10 @@ set clock_max_skew 30
 set port_clock_target -5
 set port_clock_tolerance 8
 set port_clock_lowest -25
+# No move may take a clock net's slew above this, read at the slow corner on
+# placement estimates (ps). Sign-off's limit is 60 ps at the typical corner;
+# the estimates read about 1.5 times the routed typical slew.
+set port_clock_slew_limit 60
 
 # REPAIR
 set setup_margin 0
