@@ -8,7 +8,7 @@ timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Only faults that could be shown with a failing case are
 kept. DR-1 to DR-13 come from the first review of the plan, DR-14 to DR-19 from a
 second review of the revised plan, DR-20 to DR-27 were found while the
-specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, DR-30 from the first routed runs, and DR-31 to DR-35 from the whole sign-off run and the closure work after it. The fixes are part of the Ratnapura-PTW specification
+specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, DR-30 from the first routed runs, DR-31 to DR-35 from the whole sign-off run and the closure work after it, and DR-36 to DR-43 from the gate-level maint run and the mutants that survived it. The fixes are part of the Ratnapura-PTW specification
 and the interface specification. A later change to the architecture gets the
 same review.
 
@@ -53,11 +53,10 @@ variant named beside a model is one that brings the fault back and must fail.
        hash and tag only bits 35:0, so it hits the host range of page 0 and
        returns a wrong host page.
      - Guest physical pages have 36 bits. INSTALL refuses a guest range whose
-       output passes bit 35 (status 4), and a guest add that carries past it
-       gives FAULT 2.
-     - errors, refusal at the boundary. Checked installs cannot produce
-       FAULT 2 or 4, so errors writes such a descriptor straight into the
-       macro model
+       output passes bit 35 (status 4), so no stored range can give such a
+       page. The range check in the lookup path that stood behind it went
+       with DR-39, and FAULT 2 and 4 are reserved.
+     - errors, refusal at the boundary
    * - DR-4
      - serious
      - A guest miss, a guest fault or a lost host arbitration has no path back,
@@ -383,8 +382,10 @@ variant named beside a model is one that brings the fault back and must fail.
      - Each chain starts and ends on the two leaves nearest the mean, and the
        clock gates of port registers, and port registers on no gate, move up
        their tree to about 5 ps ahead of the mean after the tree. Sign-off's
-       port skew then passes; the single registers moved onto far nets miss
-       the clock slew limit (102 ps against 60 ps at 14 pins), which is open.
+       port skew then passed, but 14 single registers moved one by one onto
+       one far net missed the clock slew limit (102 ps against 60 ps). A move
+       is now undone when it takes its net's slew over 60 ps at the slow
+       corner on placement estimates.
      - sign-off clocks, clock report, clock plan run record
    * - DR-33
      - serious
@@ -416,6 +417,139 @@ variant named beside a model is one that brings the fault back and must fail.
        analysis takes it. No macro power is stated in the settings, because
        sign-off would add it on top.
      - sign-off power and IR
+   * - DR-36
+     - serious
+     - The maint run on the final netlist does not see the traffic of the RTL
+       run. All bench processes drew from one random generator and passed
+       queues and flags to each other at the same clock edge, so what a core
+       presented depended on the order in which the simulator ran the
+       processes of that edge, and that order changes with the design under
+       test. At edge 1890 of the maint run the RTL build runs the core
+       models of ports 1 to 6 in that order and the netlist build ports 3,
+       0, 5, 1, 2, 4 and 7, so each port draws another number. The lookups
+       offered differ from edge 1892 on, while every output of the block
+       agrees with the RTL run until its own inputs differ (the first
+       difference is a ready at edge 1900).
+     - Every bench process draws from a stream of its own. The block's
+       outputs are sampled at the edge, and the L2 model, the maintenance
+       agent, the core models, the sequence and the background traffic each
+       act at a step of their own after it (10 to 50 ps), so that no two of
+       them read and write shared state at one time. The RTL, the synthesized
+       netlist and the final netlist now show the same port traffic in every
+       run.
+     - every bench run on the RTL and both netlists, compared port by port
+       after the reset has acted
+   * - DR-37
+     - serious
+     - With the netlist's traffic the bench's host-arbitration model keeps 24
+       readings after the slot admitted at edge 13164 and gives up at its cap
+       of 16, so the run fails although no reading disagrees with the block.
+       Lookups that may see the old or the new range of an install aim at one
+       of two host banks, which leaves the round-robin pointers of banks 0,
+       4, 5 and 7 open with 2, 3, 2 and 2 values, and the model kept every
+       combination (2 x 3 x 2 x 2) as a reading of its own.
+     - Each reading holds for every host bank the set of pointer values that
+       it may have, and readings that differ only in one bank's set are
+       merged. The set stands exactly for the combinations, so the check is
+       as strict as before, and open pointers add up instead of multiplying.
+       The interface specification says that such a lookup may move either
+       bank's pointer. In every run one reading now suffices.
+     - maint on the final netlist from every start state.
+       ``tests/cases/bench_bad`` case host_pointer, an arbiter whose pointer
+       moves when a flagged lookup wins
+   * - DR-38
+     - minor
+     - Mutant 16, acknowledge of the ring handshake reset to 1. The ring node
+       then waits one more ring cycle for a request whose data beat it takes
+       in the one ring cycle in which it sees the core domain out of reset
+       but its synchronized acknowledge still shows the reset value. Status
+       and data are those of the real block, and the answer comes 10 ring
+       cycles after the header instead of 9 (56 of 600 requests sent around
+       the end of a core reset).
+     - None. The response bound of 16 ring cycles holds, and the latency of
+       a crossing already varies by a ring cycle with the synchronizers'
+       sampling, so no check that the interface can state tells the two
+       apart. The mutant is a known survivor.
+     - none possible. The one ring cycle was measured in a bench run with
+       the mutant applied, which is not kept as a test
+   * - DR-39
+     - minor
+     - Mutant 17, the guest-range fault code 2 turned into 3 in bank 1. No
+       port input reaches it. INSTALL refuses a guest range with out +
+       (limit - base) >= 2\ :sup:`36` (a host range at 2\ :sup:`40`), a
+       lookup matches only base <= page <= limit in the same region, and init
+       and INVALIDATE write only zero rows, so the range checks of the hit
+       select never fire and FAULT 2 and FAULT 4 never leave the block. The
+       cover named in DR-3, a descriptor written straight into the macro
+       model, is not in the bench, which may not reach inside the block.
+     - The logic serves no function and goes: the hit select drops its range
+       check (``out_of_range``, ``range_fault``), a match without a
+       permission fault is a hit, and only the permission branch of the fault
+       code stays. FAULT 2 and 4 are reserved codes in the interface
+       specification, and DR-3 rests on the INSTALL refusal alone.
+     - errors, refusals at the output limits of both stages; equivalence of
+       the netlists with the changed RTL
+   * - DR-40
+     - minor
+     - Mutant 90, fills let through during the clear phase outside the
+       walk-cache sweep. No port shows it. Every walk busy in any cycle of
+       the clear phase is marked no-fill from that cycle, so the only fill
+       that can reach the walk cache's port outside the sweep is one already
+       granted in the cycle before the sweep starts. It is written before the
+       sweep's first write and cleared when the sweep reaches its set. A
+       fill request still waiting at the start is granted within the
+       256-cycle sweep, which drops it.
+     - The logic serves no function and goes: the walk cache's macro access is
+       ``valid_b_q && !sweep_q``, and its ``fill_block`` port and the
+       connection in the walk unit are removed. The no-fill marking of DR-14
+       and the sweep carry the rule that a fill during the clear phase is
+       discarded.
+     - review, a walk-cache fill held back into the clear; maint
+   * - DR-41
+     - minor
+     - Mutant 99, the READ_CONTEXT0 item of the read-kind case taken for every
+       read kind in the next-state logic of ``final_walk_d`` of walk slot 7.
+       After every good read the flag then becomes its old value OR (entry
+       bit 63 AND the walk is host-only). A host-only walk sets the flag at
+       context word 0, its first read, or ends there, so the extra term never
+       changes the flag, and a full walk never has it. The mutant is
+       equivalent. Sign-off's proof stops at its time limit. With it applied
+       by hand the port traces of all eleven runs equal the RTL's, output for
+       output.
+     - None needed, no RTL change. The review run now starts with one host
+       miss on every port, so that each slot's first walk after reset is a
+       host-only walk. It catches the nearby fault of a host-only walk not
+       marked final (FAULT 6 instead of HIT at port 0), which no run covered.
+     - review; ``tests/cases/bench_bad`` case walk_final_level
+   * - DR-42
+     - serious
+     - Mutant 103, the clear operation not recognized in bank 3. Init then
+       runs a read-modify-write of each set of bank 3 behind the request
+       crossbar, which counts a clear as done at admission, and the
+       rewrite's late done pulses are taken for the next set's operation.
+       Ranges of bank 3 survive a core reset, and a lookup after the reset
+       hits the old host page (DR-16). The mid-traffic reset of reset_core
+       showed it only when the invalidation racing that reset had not yet
+       cleared the set looked up, which depended on the bench's timing.
+     - reset_core ends with a core reset while all 64 pair ranges and seven
+       host ranges are installed, then looks up every pair. Each lookup must
+       miss and walk.
+     - reset_core (the mutant hits at port 6 for guest bank 3 to host bank 3
+       after that reset); ``tests/cases/bench_bad`` case bank_clear
+   * - DR-43
+     - serious
+     - Mutant 107, the walk cache's compare stage never learns which pair it
+       read (``pair_b_d_q`` frozen). One pair then never hits and walks read
+       memory instead, with correct results. The last sign-off counted it as
+       caught by the maint run, but only through the host-arbitration model
+       giving up (DR-37). With that fixed it survived, because the ring run
+       only asked a repeated walk for fewer reads than the first (21 then 10
+       or 11, against 6 with the cache working).
+     - The interface specification states that a full walk repeated with no
+       other walk or INVALIDATE between makes six reads (context word 0, the
+       guest leaf entry and the final host walk), and the ring run checks
+       exactly six.
+     - ring; ``tests/cases/bench_bad`` case walk_cache_pair
 
 Checked and found sound in the same reviews: the port, descriptor and request
 bit budgets, the reversible set-index fold, the parity of fixed responses and

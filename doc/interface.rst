@@ -333,16 +333,16 @@ Request and response
      - guest permission
    * - FAULT
      - 2
-     - 0
-     - guest output page above bit 35
+     - --
+     - reserved, never given
    * - FAULT
      - 3
      - 0 or 1
      - host permission
    * - FAULT
      - 4
-     - 0
-     - host output page above bit 39
+     - --
+     - reserved, never given
    * - FAULT
      - 5
      - 1
@@ -500,23 +500,24 @@ Outcome of a lookup
 The fixed response is decided in this order.
 
 1. Guest stage. With no matching guest descriptor the lookup is a guest miss
-   (step 5). Otherwise the output page is the ``gppn``. If any output bit above
-   35 is set the response is FAULT 2, else a guest permission fault gives
-   FAULT 1. Both end the lookup at the guest stage.
+   (step 5). Otherwise the output page is the ``gppn``. A guest permission
+   fault gives FAULT 1 and ends the lookup at the guest stage.
 2. Host arbitration. A lookup that loses arbitration for its host bank gets
    RETRY 1 (next section).
 3. Host stage. With no matching host descriptor the lookup is a host miss
-   (step 5). Otherwise the output page is the ``hppn``. A carry out of bit 39
-   gives FAULT 4, else a host permission fault gives FAULT 3.
+   (step 5). Otherwise the output page is the ``hppn``. A host permission
+   fault gives FAULT 3.
 4. HIT, with ``hppn``, permissions equal to the guest permissions AND the host
    permissions, the guest descriptor's attributes in bits 47:44 and the host
    descriptor's in bits 51:48.
 5. Miss. If the port's walk slot is free, the slot is claimed, a walk starts and
    the response is WALK_STARTED. If it is busy the response is RETRY 2.
 
-FAULT 2 and FAULT 4 cannot arise from descriptors written by INSTALL, because
-INSTALL refuses a range whose output would pass the limit. They are kept as a
-check on the stored data.
+FAULT 2 and FAULT 4 are reserved. INSTALL refuses a range whose output would
+pass bit 35 at the guest stage or bit 39 at the host stage (status 4), init and
+INVALIDATE write only empty rows, and a lookup matches only pages inside its
+range, so no stored range can give an output page past its stage's width, and
+the block makes no check for one.
 
 Host-bank conflicts and retry flags
 -----------------------------------

@@ -1,4 +1,4 @@
-// Lowest matching way, output page, stage checks and set index of the output.
+// Lowest matching way, output page, permission check and set index of the output.
 module ptw_hit_select
   import ptw_pkg::*;
   import ptw_lookup_pkg::*;
@@ -16,8 +16,7 @@ module ptw_hit_select
   logic [WAYS-1:0] hit;
   logic [WAYS-1:0] chosen;
   logic seen;
-  logic [WAYS-1:0][22:0] upper;
-  logic [WAYS-1:0] out_of_range;
+  logic [WAYS-1:0][21:0] upper;
   logic [WAYS-1:0][8:0] index;
 
   // LOWEST HIT
@@ -30,13 +29,15 @@ module ptw_hit_select
     end
   end
 
-  // PER-WAY UPPER PAGE, RANGE CHECK AND INDEX
+  // PER-WAY UPPER PAGE AND INDEX
+  // INSTALL refuses a range whose output passes the stage's page width, so
+  // the add never carries out of bit 39 (or, at the guest stage, past bit 35)
+  // and needs no check.
   // Every way finishes its add and hash before the select, which keeps the
   // incrementer off the path behind the priority chain.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      upper[w] = {1'b0, way[w].high} + {22'd0, way[w].low_sum[18]};
-      out_of_range[w] = host_stage ? upper[w][22] : (|upper[w][22:18]);
+      upper[w] = way[w].high + {21'd0, way[w].low_sum[18]};
       index[w] = upper[w][8:0] ^ upper[w][17:9] ^ vmid_low;
     end
   end
@@ -46,7 +47,6 @@ module ptw_hit_select
   logic [3:0] perms;
   logic [3:0] attr;
   logic [8:0] page_index;
-  logic range_fault;
   logic perm_fault;
   logic matched;
 
@@ -55,26 +55,22 @@ module ptw_hit_select
     perms = '0;
     attr = '0;
     page_index = '0;
-    range_fault = 1'b0;
     for (int w = 0; w < WAYS; w++) begin
       page |= {40{chosen[w]}} & {upper[w][21:0], way[w].low_sum[17:0]};
       perms |= {4{chosen[w]}} & way[w].perms;
       attr |= {4{chosen[w]}} & way[w].attr;
       page_index |= {9{chosen[w]}} & index[w];
-      range_fault |= chosen[w] & out_of_range[w];
     end
   end
 
   assign matched = |hit;
   assign perm_fault = |(access & ~perms);
 
-  // CHECKS, RANGE FIRST
+  // PERMISSION CHECK
   always_comb begin
-    result.hit = matched && !range_fault && !perm_fault;
+    result.hit = matched && !perm_fault;
     result.fault = '0;
-    if (matched && range_fault) begin
-      result.fault = 3'(host_stage ? FAULT_HOST_RANGE : FAULT_GUEST_RANGE);
-    end else if (matched && perm_fault) begin
+    if (matched && perm_fault) begin
       result.fault = 3'(host_stage ? FAULT_HOST_PERM : FAULT_GUEST_PERM);
     end
     result.index = page_index;

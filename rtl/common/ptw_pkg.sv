@@ -11,10 +11,9 @@ package ptw_pkg;
   localparam logic [1:0] KIND_WALK = 2'd2;
   localparam logic [1:0] KIND_RETRY = 2'd3;
 
+  // Codes 2 and 4 are reserved: no lookup can give them.
   localparam logic [3:0] FAULT_GUEST_PERM = 4'd1;
-  localparam logic [3:0] FAULT_GUEST_RANGE = 4'd2;
   localparam logic [3:0] FAULT_HOST_PERM = 4'd3;
-  localparam logic [3:0] FAULT_HOST_RANGE = 4'd4;
   localparam logic [3:0] FAULT_WALK_GUEST = 4'd5;
   localparam logic [3:0] FAULT_WALK_HOST = 4'd6;
   localparam logic [3:0] FAULT_WALK_READ = 4'd7;

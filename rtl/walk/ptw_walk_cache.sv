@@ -13,7 +13,6 @@ module ptw_walk_cache
   output logic [39:0]           data,
 
   input  logic                  clear_start,
-  input  logic                  fill_block,
   output logic                  clear_done,
   output logic                  init_done,
   output logic                  ev_hit
@@ -117,7 +116,9 @@ module ptw_walk_cache
 
   // MACRO INPUT REGISTERS
   // While a sweep runs, probes answer miss and fills are dropped without a
-  // macro access. Fills are also dropped for the whole clear phase.
+  // macro access. Walks busy in the clear phase make no fill, and a fill
+  // taken in the phase's first cycle, before the sweep starts, is erased by
+  // the sweep before any probe can read it.
   logic access;
   logic tag_ce_a_q;
   logic tag_ce_b_q;
@@ -136,7 +137,7 @@ module ptw_walk_cache
   logic pair_b_c_q;
   logic [2:0] slot_c_q;
 
-  assign access = valid_b_q && !sweep_q && !(fill && fill_block);
+  assign access = valid_b_q && !sweep_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin

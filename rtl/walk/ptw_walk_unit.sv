@@ -168,7 +168,6 @@ module ptw_walk_unit
     .hit        (wc_hit),
     .data       (wc_data),
     .clear_start(cache_clear_start),
-    .fill_block (clear_phase),
     .clear_done (cache_clear_done),
     .init_done  (cache_init_done),
     .ev_hit     (ev_walk_cache_hit)
