@@ -159,7 +159,7 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 # WHOLE SIGN-OFF
 # Rebuilds every stage that its inputs call for, then runs the sign-off
 # command and the project's own checks. Outside CI, one run at a time.
-OWN_CHECKS = four-state four-state-bad scan-shift scan-shift-bad check-vt check-utilization check-tracks \
+OWN_CHECKS = four-state four-state-bad bench-bad scan-shift scan-shift-bad check-vt check-utilization check-tracks \
              clock-report layout-checks-bad check-floorplan check-floorplan-bad handoff-checks
 .PHONY: signoff own-checks
 signoff: views
