@@ -33,7 +33,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # PORT REGISTERS AT THE MEAN
-balance_port_clocks $port_clock_target $port_clock_lowest $port_clock_tolerance $port_clock_slew_limit
+balance_port_clocks $port_clock_target $port_clock_lowest $port_clock_tolerance \
+  [list $port_clock_slew_limit $port_clock_shift_limit]
 estimate_parasitics -placement
 
 # SCAN ORDER

@@ -236,6 +236,56 @@ proc net_clock_slew {net} {
   return $worst
 }
 
+# Arrival at each other load of a net, taken at a clock buffer's output so
+# that a slower input edge counts too.
+proc load_arrivals {net} {
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set pin [get_pins "[$inst getName]/Y"]
+    } else {
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+    lappend arrivals [list $pin [clock_arrival $pin]]
+  }
+  return $arrivals
+}
+
+proc largest_shift {before} {
+  set largest 0.0
+  foreach entry $before {
+    lassign $entry pin time
+    if {$time eq ""} continue
+    set now [clock_arrival $pin]
+    if {$now eq ""} continue
+    set largest [expr {max($largest, abs($now - $time))}]
+  }
+  return $largest
+}
+
+# Moves a gate's clock pin onto a net and keeps it there if its registers
+# stay above the lowest offset, the net's slew stays under the limit and no
+# other load of the net moves by more than the allowed shift. Gives the new
+# offset, or "" after putting the pin back.
+proc try_clock_move {pin net pins mean lowest limits} {
+  lassign $limits slew_limit shift_limit
+  set home [$pin getNet]
+  set before [load_arrivals $net]
+  $pin disconnect
+  $pin connect $net
+  estimate_parasitics -placement
+  set offset [group_offset $pins $mean]
+  if {$offset >= $lowest && [net_clock_slew $net] <= $slew_limit && [largest_shift $before] <= $shift_limit} {
+    return $offset
+  }
+  $pin disconnect
+  $pin connect $home
+  estimate_parasitics -placement
+  return ""
+}
+
 proc group_offset {pins mean} {
   set sum 0.0
   foreach pin $pins { set sum [expr {$sum + [clock_arrival $pin] - $mean}] }
@@ -246,8 +296,11 @@ proc group_offset {pins mean} {
 # wire from the higher net to the gate is not known before it is made.
 # A move that takes the new net's slew over the limit is undone: the 14
 # lookup valid and ready registers that an earlier version moved one by one
-# onto a single far leaf net broke sign-off's clock slew limit there.
-proc balance_port_clocks {target lowest tolerance slew_limit} {
+# onto a single far leaf net broke sign-off's clock slew limit there. So is
+# one that shifts the net's other loads: two lookup gates hung on a trunk
+# net delayed the branches below it and took the hold cells from 6,600 to
+# 10,200 after the tree.
+proc balance_port_clocks {target lowest tolerance limits} {
   lassign [register_arrivals] means registers
   set clocks {}
   set groups {}
@@ -270,21 +323,13 @@ proc balance_port_clocks {target lowest tolerance slew_limit} {
     set offset $start
     set level 0
     while {$offset > $target + $tolerance && $level + 1 < [llength $chain]} {
-      $pin disconnect
-      $pin connect [lindex $chain $level+1 0]
-      estimate_parasitics -placement
-      set next [group_offset $pins $mean]
-      if {$next < $lowest || [net_clock_slew [$pin getNet]] > $slew_limit} {
-        $pin disconnect
-        $pin connect [lindex $chain $level 0]
-        estimate_parasitics -placement
-        break
-      }
+      set next [try_clock_move $pin [lindex $chain $level+1 0] $pins $mean $lowest $limits]
+      if {$next eq ""} break
       incr level
       set offset $next
     }
     if {$offset > $target + $tolerance} {
-      set offset [move_to_nearby_net $gate $pins $mean $offset $target $tolerance $lowest $slew_limit]
+      set offset [move_to_nearby_net $gate $pins $mean $offset $target $tolerance $lowest $limits]
     }
     if {$offset == $start} continue
     incr moved
@@ -326,7 +371,7 @@ proc gate_above_net {net} {
   return ""
 }
 
-proc move_to_nearby_net {gate pins mean offset target tolerance lowest slew_limit} {
+proc move_to_nearby_net {gate pins mean offset target tolerance lowest limits} {
   set pin [$gate findITerm CLK]
   set home [$pin getNet]
   set here [clock_arrival [get_pins "[$gate getName]/CLK"]]
@@ -340,15 +385,12 @@ proc move_to_nearby_net {gate pins mean offset target tolerance lowest slew_limi
     lappend candidates [list $net [expr {abs($x - $gx) + abs($y - $gy)}]]
   }
   foreach candidate [lrange [lsort -integer -index 1 $candidates] 0 7] {
+    set next [try_clock_move $pin [lindex $candidate 0] $pins $mean $lowest $limits]
+    if {$next eq ""} continue
+    if {$next <= $target + $tolerance} { return $next }
     $pin disconnect
-    $pin connect [lindex $candidate 0]
+    $pin connect $home
     estimate_parasitics -placement
-    set next [group_offset $pins $mean]
-    if {$next >= $lowest && $next <= $target + $tolerance
-        && [net_clock_slew [lindex $candidate 0]] <= $slew_limit} { return $next }
   }
-  $pin disconnect
-  $pin connect $home
-  estimate_parasitics -placement
   return $offset
 }

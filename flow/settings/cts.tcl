@@ -16,6 +16,9 @@ set port_clock_lowest -25
 # placement estimates (ps). Sign-off's limit is 60 ps at the typical corner;
 # the estimates read about 1.5 times the routed typical slew.
 set port_clock_slew_limit 60
+# Nor may it shift the arrival at any other load of the new net by more than
+# this (ps), so that the branches below stay as the tree builder balanced them.
+set port_clock_shift_limit 2
 
 # REPAIR
 set setup_margin 0
