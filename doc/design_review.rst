@@ -8,7 +8,7 @@ timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Only faults that could be shown with a failing case are
 kept. DR-1 to DR-13 come from the first review of the plan, DR-14 to DR-19 from a
 second review of the revised plan, DR-20 to DR-27 were found while the
-specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, DR-30 from the first routed runs, DR-31 to DR-35 from the whole sign-off run and the closure work after it, and DR-36 to DR-43 from the gate-level maint run and the mutants that survived it. The fixes are part of the Ratnapura-PTW specification
+specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, DR-30 from the first routed runs, DR-31 to DR-35 from the whole sign-off run and the closure work after it, and DR-36 to DR-44 from the gate-level maint run and the mutants that survived it. The fixes are part of the Ratnapura-PTW specification
 and the interface specification. A later change to the architecture gets the
 same review.
 
@@ -520,7 +520,9 @@ variant named beside a model is one that brings the fault back and must fail.
        miss on every port, so that each slot's first walk after reset is a
        host-only walk. It catches the nearby fault of a host-only walk not
        marked final (FAULT 6 instead of HIT at port 0), which no run covered.
-     - review; ``tests/cases/bench_bad`` case walk_final_level
+     - review; ``tests/cases/bench_bad`` case walk_final_level. The same
+       fault came back as mutant 98 in the draw on the RTL of DR-39 and
+       DR-40, found equivalent by the same reasoning and the same traces
    * - DR-42
      - serious
      - Mutant 103, the clear operation not recognized in bank 3. Init then
@@ -550,6 +552,21 @@ variant named beside a model is one that brings the fault back and must fail.
        guest leaf entry and the final host walk), and the ring run checks
        exactly six.
      - ring; ``tests/cases/bench_bad`` case walk_cache_pair
+   * - DR-44
+     - minor
+     - Mutant 12, bit 1 of the prefix fold of the pair B set index stuck at
+       0. Walks whose level-1 prefixes differ only in ``gvpn`` bit 10 (or 18,
+       26, 34) then share a set, so a walk replaces its neighbour's level-1
+       entry. Results stay correct, and a repeated walk after its neighbour
+       makes 7 reads instead of 6. The interface specification named no
+       walk-cache sets, so no check could tell.
+     - None in the RTL. The interface specification gives the set of every
+       entry of both pairs and which entries a walk places. The ring run walks
+       eight neighbours, each one level-1 index bit away and with all its
+       entries in other sets, each between two walks of the same ``gvpn``,
+       and the last walk must make six reads every time.
+     - ring (the mutant makes 7 reads after neighbour 1);
+       ``tests/cases/bench_bad`` case walk_cache_set
 
 Checked and found sound in the same reviews: the port, descriptor and request
 bit budgets, the reversible set-index fold, the parity of fixed responses and

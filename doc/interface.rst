@@ -706,6 +706,28 @@ walk and no INVALIDATE since the first one started, finds both and makes six
 reads: context word 0, the guest leaf entry and the four entries of the final
 host walk.
 
+Each pair is direct mapped, and an entry replaces the one held in its set. A
+walk places an entry in pair B for every valid upper-level entry that it reads
+from memory, and an entry in pair A for every guest table page whose host walk
+it ends at a valid leaf. A walk marked no-fill by an INVALIDATE (Invalidate)
+places nothing. For ``vmid`` *v* and ``asid`` *a*, the entries are placed as
+follows:
+
+- Pair A keeps the host page of guest table page *t* in set *t*\ [7:0] ^
+  *v*\ [7:0]. The ASID-table entry of *a* is read through guest table page
+  ``ASIDTAB`` + *a*\ [15:9].
+- Pair B keeps the ASID-table entry and the level 3, 2 and 1 entries on the
+  path of ``gvpn`` with level codes *c* = 0, 1, 2 and 3, and the prefixes *q*
+  = 0, ``gvpn``\ [35:27], ``gvpn``\ [35:18] and ``gvpn``\ [35:9] in the same
+  order. With *q* taken as a 27-bit value, the set is
+
+  ``q[7:0] ^ q[15:8] ^ q[23:16] ^ q[26:24] ^ a[7:0] ^ a[15:8] ^ v[7:0] ^ v[15:8] ^ c``
+
+The repeated walk above therefore also makes six reads when other walks came
+between, provided that no INVALIDATE came between and that none of those
+walks placed an entry in the set of the first walk's level-1 entry in pair B
+or in the set of its guest leaf table page in pair A.
+
 Read link
 ---------
 

@@ -1058,6 +1058,28 @@ module ptw_tb;
     check_counters("after reset", cache_hits);
   endtask
 
+  // WALK-CACHE SETS
+  function automatic logic [7:0] set_a(logic [35:0] page);
+    return page[7:0] ^ VM_A[7:0];
+  endfunction
+
+  function automatic logic [7:0] set_b(logic [35:0] gvpn, int code);
+    logic [26:0] prefix;
+    prefix = code == 0 ? 27'h0 : code == 1 ? 27'(gvpn[35:27]) : code == 2 ? 27'(gvpn[35:18]) : gvpn[35:9];
+    return prefix[7:0] ^ prefix[15:8] ^ prefix[23:16] ^ 8'(prefix[26:24]) ^ ASID_A[7:0] ^ ASID_A[15:8]
+           ^ VM_A[7:0] ^ VM_A[15:8] ^ 8'(code);
+  endfunction
+
+  // No entry that a walk of other_gvpn may place shares a set with the level-1 entry or leaf table page of gvpn
+  function automatic bit walk_cache_apart(logic [35:0] gvpn, logic [35:0] other_gvpn);
+    logic [35:0] pages[$];
+    for (int code = 0; code < 4; code++) if (set_b(other_gvpn, code) == set_b(gvpn, 3)) return 0;
+    pages.push_back(vms[int'(VM_A)].asid_table + 36'(ASID_A[15:9]));
+    for (int level = 3; level >= 0; level--) pages.push_back(guest_table_page(VM_A, ASID_A, other_gvpn, level));
+    foreach (pages[i]) if (set_a(pages[i]) == set_a(guest_table_page(VM_A, ASID_A, gvpn, 0))) return 0;
+    return 1;
+  endfunction
+
   // REGISTER RING
   task automatic test_ring();
     int status;
@@ -1067,10 +1089,19 @@ module ptw_tb;
     longint before_reads;
     longint first_reads;
     longint second_reads;
+    longint third_reads;
+    logic [35:0] neighbours[8];
     common_setup();
     miss_gvpns.delete();
     build_guest_tables(VM_A, ASID_A, 2, 0);
     setup_pairs(8'hFF);
+
+    // Leaves beside the repeated walk's own, each at a level-1 index one bit apart
+    foreach (neighbours[k]) begin
+      neighbours[k] = miss_gvpns[8] ^ (36'h200 << k);
+      guest_map(VM_A, ASID_A, neighbours[k], 36'h4_1000_0000 + 36'(k), 4'hF, 4'h3, 1);
+      host_map(VM_A, 36'h4_1000_0000 + 36'(k), 64'h2B_0000_0000 + longint'(k), 4'hF, 4'h9, 1);
+    end
 
     reg_expect(REG_ID, ID_VALUE, "ID");
     reg_expect(REG_STATUS, status_expected(), "idle STATUS");
@@ -1154,6 +1185,19 @@ module ptw_tb;
     check_counters("ring counters", cache_hits);
     note($sformatf("repeated walk: %0d reads, then %0d; WALK_CACHE_HITS %0d", first_reads, second_reads, cache_hits));
     if (second_reads != 6) fail($sformatf("a repeated walk made %0d reads, not the six left by the walk cache", second_reads));
+
+    // A walk whose entries all fall in other sets leaves the repeated walk's two entries in place
+    foreach (neighbours[k]) begin
+      if (!walk_cache_apart(miss_gvpns[8], neighbours[k])) fail($sformatf("neighbour %0d shares a walk-cache set", k));
+      send(2, make_req(neighbours[k], ASID_A, VM_A, 4'b0001));
+      wait_quiet(4000);
+      before_reads = exp_cnt[CNT_READS];
+      send(2, make_req(miss_gvpns[8], ASID_A, VM_A, 4'b0001));
+      wait_quiet(4000);
+      third_reads = exp_cnt[CNT_READS] - before_reads;
+      if (third_reads != 6)
+        fail($sformatf("after a walk in other sets (neighbour %0d) the repeated walk made %0d reads, not six", k, third_reads));
+    end
     clear_counters();
   endtask
 

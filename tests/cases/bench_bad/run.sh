@@ -83,5 +83,10 @@ run_case walk_cache_pair rtl/walk/ptw_walk_cache.sv \
   "sed -i '/pair_b_d_q <= pair_b_c_q;/d' rtl/walk/ptw_walk_cache.sv" \
   "+test=ring" "test ring" "BENCH ERROR .* a repeated walk made"
 
+# WALK-CACHE PAIR B SET INDEX WITH ONE PREFIX BIT LOST
+run_case walk_cache_set rtl/walk/ptw_walk_cache.sv \
+  "sed -i 's/assign index_b = prefix\\[7:0\\] ^ prefix\\[15:8\\] ^ prefix\\[23:16\\] ^ {5.d0, prefix\\[26:24\\]}/assign index_b = ((prefix[7:0] ^ prefix[15:8] ^ prefix[23:16] ^ {5\\x27d0, prefix[26:24]}) \\& 8\\x27hFD)/' rtl/walk/ptw_walk_cache.sv" \
+  "+test=ring" "test ring" "BENCH ERROR .* after a walk in other sets"
+
 [ $failed -eq 0 ] || fail "a broken design was not caught as expected"
 echo "bench-bad: PASS (each broken design fails its bench run)"
