@@ -564,8 +564,11 @@ Three steps after the builder place the clock where the data flow needs it.
   them more than 25 ps ahead is taken back. Where one buffer is too far, the
   gate moves to the nearest ungated net of the tree that comes early by what
   it must gain. The flow reads these offsets as midpoints over both corners,
-  about 0.8 of the slow corner's. The lookup gates came out of the builder up
-  to 57 ps late, and 13 of the 16 move.
+  about 0.8 of the slow corner's. Registers of a port on no gate move the same
+  way on their own. A move is undone when the new net's slew passes 60 ps at
+  the slow corner on estimates, or when it shifts the arrival at any other
+  load of that net by more than 2 ps, so that no net fills up with far
+  registers and no branch below a trunk net is delayed.
 - Each scan chain is restitched leaf by leaf (Test), and it starts and ends on
   the two leaves nearest the mean, because ``scan_in`` and ``scan_out`` have
   port budgets too.
@@ -613,46 +616,60 @@ have not built one, and the builder's trunk stands.
 
 .. list-table:: Hold cells by class on the routed block
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 13 13 13 21
 
    * - class (what the hold cell's path ends on)
      - first plan
      - clock plan
+     - present
      - cause
    * - data pins of registers inside the units
      - 4,099
      - 3,389
+     - 4,389
      - derate on the unshared clock path
    * - scan inputs, where a chain changes clock leaf
      - 2,628
      - 2,339
+     - 2,120
      - as above
    * - lookup request registers
      - 1,066
      - 615
+     - 762
      - input delay of 0 against the mean at the minimum
    * - read-link and maintenance-link registers
      - 641
      - 694
+     - 628
      - as above
    * - memory inputs
      - 528
      - 115
+     - 104
      - the walk cache's nearest gate gives it only 15 ps of lead
    * - logic inputs, ring registers and others
      - 296
      - 293
+     - 1,523
      - as the first row
    * - all
      - 9,258
      - 7,445
+     - 9,526
      -
 
 The first plan column counts the routed block of the outline 347.976 x
 248.400 um (commit 2db1dcc), with clusters of 24 within 40 um and no moves after
-the builder. The clock plan column counts the routed block at 62%. Both come
-from ``make hold-report``. The run record of the clock plan gives the attempts
-that did not pay.
+the builder. The clock plan column counts the routed block at 62% of commit
+4c65a28, and the present column that of commit 2638c03, with the RTL of DR-39
+and DR-40 and the slew and shift limits on the port moves. All three come from
+``make hold-report``. The present block takes the fewest cells at the tree
+(6,230), but its tree is 13 levels deep where the earlier one had 12, and the
+repair on extracted wires adds about 3,300 cells where it added about 740
+before. The longer insertion is the likely cause through the derate, which we
+have not shown. The run records of the clock plan and of the clock slew give
+the attempts.
 
 ``ring_clk`` enters on the west edge at the central channel and feeds a small
 tree of its own at the west end. The insertion delay of both trees and the port
@@ -1152,10 +1169,13 @@ buffer.
    * - the clock plan (Clocks and resets)
      - 344.74 x 246.24
      - 6,706
+   * - the clock plan with the slew and shift limits on the port moves
+     - 344.74 x 246.24
+     - 6,230
 
 The first two rows come from the run record Memory clocks ahead of the clock
-gates, and scan order by clock leaf, the last from the run record of the clock
-plan.
+gates, and scan order by clock leaf, the fourth from the run record of the clock
+plan, and the last from the run record of the clock slew.
 
 IR budget
 ---------

@@ -5,7 +5,8 @@ Slacks at the slow corner (setup) and fast corner (hold) in the functional
 mode, on the placement estimate up to the tree and on global routes after.
 Overflow counts the tracks by which gcell edges exceed the adjusted capacity
 at global route (no edge lacked a free track in any run listed). The repair
-row gives the router's own extraction after its repair rounds. Cells exclude
+row gives the router's own extraction after its repair rounds, and the final
+row the final stage's own extraction, each mode with its own constraints. Cells exclude
 fill. Core area includes the macros.
 
 ==============================  ============  ========  ========  =========  =========  ==========  ========  ===========
@@ -30,4 +31,16 @@ outline 352.0 x 251.4 (trial)   route         -143.0    --        -22.2      174
 macro gap 0.48 um               clock tree    +5.9      0         +7.3       --         --          121,878   83,880
 macro gap 0.48 um               global route  -207.2    -22.5     -33.9      139        --          122,164   83,880
 macro gap 0.48 um               repair        +2.8      0         +2.1       --         0           --        83,880
+outline at 62%, 92cded7         global route  --        --        --         41         --          --        82,353
+outline at 62%, 92cded7         repair        +12.1     0         +8.0       --         0           --        82,353
+port moves stepwise, 4c65a28    global route  --        --        --         63         --          --        82,353
+port moves stepwise, 4c65a28    final         +11.1     0         +8.1       --         0           --        82,353
+slew limit, RTL of 724100c      global route  -139.1    --        -21.9      51         --          --        82,353
+slew limit, RTL of 724100c      route         --        --        --         --         109         --        82,353
+slew limit, RTL of DR-39/40     clock tree    -0.4      --        +4.3       --         --          --        82,353
+slew limit, RTL of DR-39/40     global route  -157.0    --        -37.5      23         --          --        82,353
+slew limit, RTL of DR-39/40     final         +7.7      0         +8.1       --         0           124,429   82,353
+slew and shift limits, 2638c03  clock tree    +0.7      --        +3.9       --         --          --        82,353
+slew and shift limits, 2638c03  global route  -139.7    --        -38.7      28         --          --        82,353
+slew and shift limits, 2638c03  final         +7.8      0         +8.1       --         0           123,237   82,353
 ==============================  ============  ========  ========  =========  =========  ==========  ========  ===========
