@@ -71,7 +71,7 @@ def trace_chain(chain, drivers, aliases):
             registers.append(instance)
             inversions += 1
             net = pins.get("SI", "")
-        elif cell.startswith("INV"):
+        elif cell.startswith(("INV", "CKINV")):
             inversions += 1
             net = pins.get("A", "")
         elif cell.startswith(("BUF", "HB")):
