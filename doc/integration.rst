@@ -8,10 +8,11 @@ what it hands over. The ports and their behaviour are in the Ratnapura-PTW
 interface specification, and the floorplan, clocking and power grid in the
 Ratnapura-PTW specification.
 
-Every figure below names the run it comes from. For now that is the sign-off
-run on the layout of commit 2db1dcc, and the views built from that layout. The
-block is not signed off, so these figures will be taken again from the release
-run.
+Every figure below names the run it comes from: the release run, the whole
+sign-off run on the layout that commit 2ef0584 builds, and the views and
+hand-off checks of that run. The block is not signed off. That run failed port
+skew at three read-link registers, and the timing-model check below fails, so
+the views are not yet fit for the top's sign-off.
 
 Hand-off views
 ==============
@@ -56,7 +57,7 @@ budgets count from the mean clock arrival at the block's registers, so the
 cluster top must clock each port's partner registers at the block's clock pin
 arrival plus that mean. This is the one figure that the top balances to.
 
-.. list-table:: Mean register arrival from the clock pin, sign-off run on the layout of commit 2db1dcc
+.. list-table:: Mean register arrival from the clock pin, release run of commit 2ef0584
    :header-rows: 1
    :widths: 16 14 14 14 42
 
@@ -66,24 +67,25 @@ arrival plus that mean. This is the one figure that the top balances to.
      - FF (ps)
      - reference register at SS
    * - ``clk``
-     - 436.8
-     - 330.4
-     - 271.0
-     - ``g_bank[5].u_bank.u_rewrite.u_operation.q[14]``
+     - 454.5
+     - 346.5
+     - 285.5
+     - ``g_bank[3].u_bank.u_wdata.q[132]``
    * - ``ring_clk``
-     - 132.9
-     - 101.4
-     - 83.5
-     - ``u_ring_regs.u_node.write_data[12]``
+     - 117.2
+     - 87.0
+     - 69.7
+     - ``u_ring_regs.u_node.write_data[10]``
 
 The sign-off times a port's budget from its reference register late on both
-sides of a setup check and early on both sides of a hold check. At SS that
-register's early arrival is 404.5 ps, 7.4% below the mean.
+sides of a setup check and early on both sides of a hold check. On the layout
+of commit 2db1dcc that register's early arrival at SS was 7.4% below the mean;
+it was not measured again in the release run.
 
 The timing models carry the whole tree as clock tree delays. The least one is
 set by the memories, which hang ahead of the clock gates.
 
-.. list-table:: Clock tree delays in the timing views at zero input slew (ps), views of the layout of commit 2db1dcc
+.. list-table:: Clock tree delays in the timing views at zero input slew (ps), views of the release run of commit 2ef0584
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -92,13 +94,13 @@ set by the memories, which hang ahead of the clock gates.
      - TT
      - FF
    * - ``clk``
-     - 261.1 to 512.0
-     - 208.0 to 384.9
-     - 178.0 to 313.6
+     - 279.3 to 532.1
+     - 218.6 to 399.5
+     - 184.3 to 325.6
    * - ``ring_clk``
-     - 118.3 to 126.7
-     - 90.5 to 95.5
-     - 75.1 to 79.1
+     - 104.3 to 113.6
+     - 78.0 to 85.5
+     - 63.1 to 69.4
 
 The two clocks are asynchronous. Nothing in the top may relate them, and every
 crossing is inside the block. In shift mode both clocks run at 10 ns.
@@ -207,17 +209,16 @@ the M9 straps, since the abstract leaves M9 free of obstructions for that.
 The chip's static drop limit is 3% per rail, and the drops of the levels add.
 We give the block 2.0% (12.6 mV at 0.63 V) from its M9 pins to its cells and
 memories, and leave 1.0% (6.3 mV) to the cluster top and the chip down to
-those pins. The sign-off run on the layout of commit 2db1dcc measured VDD
-1.64% (11.5 mV) and VSS 1.57% (11.0 mV) with ideal supplies on every M9 strap
-along its whole length. Its memory power comes from the typical-only Liberty,
+those pins. The release run measured VDD 0.88% (6.16 mV) and VSS 0.95%
+(6.62 mV) with ideal supplies on every M9 strap along its whole length. Its memory power comes from the typical-only Liberty,
 so both figures are estimates.
 
 Reserved tracks and layers
 ==========================
 
 Every third M7 track over the block belongs to the cluster's mesh links. The
-reserved tracks lie at 0.016 um + *k* x 0.192 um from the block origin, 1,813
-of them over the 347.976 um outline of the layout of commit 2db1dcc. No block
+reserved tracks lie at 0.016 um + *k* x 0.192 um from the block origin, 1,796
+of them over the 344.736 um outline. No block
 shape touches them.
 
 Over the block the top may use:
@@ -270,17 +271,19 @@ run's timing reports.
 
 The tolerance is 10% of the mean register arrival of the port's clock, and at
 least 15 ps. The flat analysis times a budget from one reference register
-spread by the block's own derates (7.4% below the mean at SS), while the
+spread by the block's own derates (7.4% below the mean at SS on the layout of
+commit 2db1dcc), while the
 stand-in can give its partners only the derates themselves. Both analyses then
 spread the block's tree within the same 10% band that the 5% derates make, so
 a model within it shows the top nothing that the sign-off does not already
 allow. The floor covers the port wires. The model is written from the flow's
-extraction and the sign-off extracts afresh, and the two give 171.0 and
-186.1 ps of setup slack on ``lk0_rsp_data[3]`` in the same timer.
+extraction and the sign-off extracts afresh, and on the layout of commit
+2db1dcc the two gave 171.0 and 186.1 ps of setup slack on ``lk0_rsp_data[3]``
+in the same timer.
 
-.. list-table:: Model minus flat slack over 1,643 ports (ps), views against the sign-off run on the layout of commit 2db1dcc
+.. list-table:: Largest model minus flat slack by check over the lookup ports, and the misses, release run of commit 2ef0584 (ps)
    :header-rows: 1
-   :widths: 12 16 16 16 16 12 12
+   :widths: 9 13 13 13 13 11 28
 
    * - corner
      - input setup
@@ -290,32 +293,41 @@ extraction and the sign-off extracts afresh, and the two give 171.0 and
      - tolerance ``clk``
      - result
    * - SS
-     - -15.7 to +32.7
-     - -8.0 to +33.4
-     - -13.1 to +18.8
-     - -4.0 to +20.5
-     - 43.7
-     - pass
+     - -34.6
+     - +47.3
+     - +32.8
+     - +19.8
+     - 45.5
+     - fail: lookup input hold (``lk7_req_data[17]``), ``scan_in[31]`` and
+       ``scan_out[31]`` against the 15 ps floor of ``ring_clk``
    * - TT
-     - -17.8 to +24.4
-     - -9.3 to +24.8
-     - -6.9 to +17.7
-     - -3.4 to +19.3
-     - 33.0
-     - pass
+     - -24.7
+     - +36.9
+     - +25.5
+     - +15.4
+     - 34.7
+     - fail: lookup input hold, ``scan_in[31]``
    * - FF
-     - -15.5 to +22.3
-     - -7.5 to +23.8
-     - -5.9 to +16.9
-     - -8.0 to +15.7
-     - 27.1
-     - pass
+     - -22.2
+     - +30.4
+     - +21.8
+     - +12.8
+     - 28.5
+     - fail: lookup input hold, ``scan_in[31]``
+
+The maintenance, read-link and ring ports pass at every corner, the largest
+difference there being +18.8 ps (read-link input setup at SS). The lookup
+misses are all on port 7's request data, where the model reads hold 30 to
+47 ps better than flat, and ``scan_in[31]`` differs by 15.5 to 24.3 ps. The
+cause is not analysed. Port 7's request registers and the three read-link
+registers that miss port skew both lie far from the mean, which the flat
+analysis and the model treat differently, but that is not shown. On the layout
+of commit 2db1dcc every group passed at every corner.
 
 Without the early derate on the models' delays, the early clock-to-output arcs
 read hold at the outputs up to 55 ps (SS) and 39 ps (FF) better than flat. The
-typical view offered as the fast one fails by up to 116 ps, and the views that
-stood in the build folder before the last layout, of the layout before commit
-2db1dcc, fail by up to 80 ps.
+typical view offered as the fast one fails by up to 117 ps in the release
+run. These two figures of the derate come from the layout of commit 2db1dcc.
 
 Checks of the views
 ===================
@@ -346,14 +358,18 @@ Checks of the views
      - ``check-model-bad``, the typical view as the fast one
    * - ``trial-route``
      - two copies (R0 and MX) in a stand-in top with one straight M7 wire on
-       every reserved track across them, 3,626 wires, clean under the router's
+       every reserved track across them, 3,592 wires, clean under the router's
        rule check
      - ``trial-route-bad``, the bad abstract of ``check-lef-bad``
 
-On the views of the layout of commit 2db1dcc every check passes and every bad
-case fails. Each check takes seconds. ``make handoff-checks`` runs them all.
-Left to the router, the same 3,626 links also routed without a marker, though
-the router moved some onto other reserved tracks in the margin.
+In the release run every bad case fails as it must, and every check passes
+except ``check-model`` (above) and ``check-pins``, which failed only because
+the committed pin order was still the earlier layout's; it was written again
+from the release run's routed database and then passes. Each check takes
+seconds. ``make handoff-checks`` runs them all. On the layout of commit
+2db1dcc, left to the router, the 3,626 links of that outline also routed
+without a marker, though the router moved some onto other reserved tracks in
+the margin.
 
 What was not checked
 ====================

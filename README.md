@@ -14,7 +14,7 @@ counters sit on a register ring. The block is one flat ASAP7 level at
 ![floorplan](runs/floorplan.png)
 
 The picture (drawn by `scripts/floorplan_image.py` from the final layout of
-commit c44c106) shows the macros in blue-grey: banks 0 to 3 in the north row
+commit 2ef0584) shows the macros in blue-grey: banks 0 to 3 in the north row
 and 4 to 7 in the south row, each two macro columns around its logic channel
 (bank cells in teal), and the walk-cache macros in the central channel's east
 half. Between the rows sit the request crossbar (blue), the bank-to-bank
@@ -26,62 +26,71 @@ the white marks on the edges. The routed picture is in
 
 ## Status
 
-**Not signed off.** No whole sign-off run has been made on the present
-layout. The outline is now the one that 62% starting utilization gives,
-344.736 x 246.240 um (84,888 um2, 1.4000:1), and it routes with no router
-violation. The figures below come from three sign-off runs with `--only`
-on the layouts that commits afa653a (first clock plan) and 4c65a28 build
-(commit c44c106 builds the same layout as 4c65a28, byte for byte up to the
-tree), and from the flow's own gates. A whole run on commit c44c106 was
-started but did not finish in this session.
+**Not signed off.** The whole sign-off run on the layout that commit
+2ef0584 builds (the release run, record in
+[runs/2026-12-23-release-run.rst](runs/2026-12-23-release-run.rst)) ended
+SIGNOFF FAIL on one item: port skew at SS in the functional mode, 71.7 ps
+against 45 ps at 3 of 1,570 port registers. Every other sign-off check
+passed. Of the project's own checks, the timing-model check of the hand-off
+fails; the rest pass. All figures below come from that run unless the row
+says otherwise, and `runs/signoff.csv` is its record.
 
-The RTL is frozen at commit 3d9311e, the last commit that changed `rtl/`.
+The RTL last changed at commit bcbe4dd (DR-39 and DR-40 in the review table).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | nested hits per 1,000 cycles, sustained workload | at least 4000 | 4000 | bench `workload` (RTL) |
 | nested-hit latency over all bank pairs | at most 15 cycles, equal for every pair | 14, spread 0, 64 pairs | bench `latency` (RTL) |
-| setup at SS 0.63 V 100 C, 900 ps, 5% OCV, 27 ps uncertainty | no negative slack | +25.6 ps in sign-off's slack check, both modes | sign-off `slack` on 4c65a28's layout |
-| hold at every corner, 8 ps uncertainty | no negative slack | +3.7 ps | sign-off `slack` on 4c65a28's layout |
-| port registers against the mean clock arrival | within 45 ps | passes | sign-off `clocks` on 4c65a28's layout |
-| clock slew at register pins | at most 60 ps | **102.4 ps at 14 of 23,819 pins** (TT) | sign-off `clocks` on 4c65a28's layout |
-| gate-level runs of the bench | pass | failed maint on 2db1dcc's final netlist (a bench fault, fixed); sign-off gatesim not run since | sign-off `gatesim` (earlier run) |
-| mutants caught | 85% of all, 70% in control | 28 of 30, 18 of 20 in control | sign-off `--only bench,mutants,coverage` with the fixed testbench |
-| starting utilization | 62% | 62.0% (scan flops counted) | `make check-utilization` |
-| outline | 1.4:1, die at most 84,950 um2 | 344.736 x 246.240 um, 84,888 um2, 1.4000:1 | sign-off `goals` figures on afa653a's layout |
-| router DRC and global-route overflow | clean | 0 violations; 63 gcell edges one or two tracks into the router's reserve, none short of a free track | `make route` on c44c106 |
-| DRC, LVS, IR, power, routing, placement, grid, equivalence, crossings, structure, constraints | pass | pass; IR drop VDD 0.92%, VSS 0.96%; power 146.8 mW (TT, memory power from Liberty, an estimate) | sign-off `--only` on afa653a's layout |
-| SLVT share | at most 32% of cells | 7.3% | `make check-vt` on c44c106 |
-| reserved M7 tracks | no block shape on them | none | `make check-tracks` on c44c106 |
-| hold cells after routing | | 7,445 (from 9,258 on the larger outline) | `make hold-report` on 4c65a28's layout |
-| hand-off views | LEF with reserved tracks, timing models, pin order | LEF, pin order and trial route checks pass on c44c106; the timing-model check needs the whole sign-off run's flat figures | `make handoff-checks` |
+| setup at SS 0.63 V 100 C, 900 ps, 5% OCV, 27 ps uncertainty | no negative slack | +13.7 ps (func), +657.9 ps (shift) | sign-off `slack` |
+| hold at every corner, 8 ps uncertainty | no negative slack | +0.16 ps at SS, +2.1 ps at FF | sign-off `slack` |
+| port registers against the mean clock arrival | within 45 ps | **71.7 ps at SS at 3 of 1,570** (42.1 ps TT, 25.7 ps FF) | sign-off `clocks` |
+| clock slew at register pins | at most 60 ps | 34.1 ps (TT) | sign-off `clocks` |
+| gate-level runs of the bench | pass | 22 of 22 (both netlists, four starts each) | sign-off `gatesim` |
+| mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 | sign-off `mutants` |
+| coverage | 90% lines and branches | 99.8% lines, 99.5% branches | sign-off `coverage` |
+| starting utilization | 62% | 62.3% (scan flops counted) | sign-off `goals`, `make check-utilization` |
+| outline | 1.4:1, die at most 84,950 um2 | 344.736 x 246.240 um, 84,888 um2, 1.4000:1 | sign-off `goals` |
+| router DRC and global-route overflow | clean | 0 violations; 28 gcell edges one track into the router's reserve, none short of a free track | flow gates, sign-off `routing` |
+| DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
+| static IR drop | at most 3% per rail (2.0% the block's share) | VDD 0.88%, VSS 0.95% | sign-off `ir` |
+| power | | 146.2 mW at TT on the workload (memory power from the typical Liberty, an estimate) | sign-off `power` |
+| SLVT share | at most 32% of cells | 6.1% | `make check-vt` |
+| reserved M7 tracks | no block shape on them | none of 1,796 touched | `make check-tracks`, sign-off `placement` |
+| hold cells after routing | | 9,526 (7,445 on the layout of 4c65a28) | `make hold-report` on the same layout |
+| four-state reset, scan shift | pass | pass; scan shift 32 of 32 chains after a fix to the check (see the run record) | own checks |
+| hand-off views | LEF with reserved tracks, timing models, pin order | LEF, pin order and trial route pass; **timing models fail** (lookup input hold 47.3 ps from flat against 45.5 ps at SS) | `make handoff-checks` |
+
+## Release
+
+Release 1.0 is not made, since the block is not signed off. The candidate is
+commit 2ef0584, whose `make signoff` gave the figures above. It hands over,
+from `build/flow/views/` after `make views`: `ptw.gds`, `ptw.lef`,
+`ptw_slow.lib`, `ptw_typical.lib`, `ptw_fast.lib`, `ptw.v`, `ptw.spef`,
+`ptw_func.sdc` and `ptw_shift.sdc`, with the committed pin order
+[handoff/ptw_pins.csv](handoff/ptw_pins.csv) and the integration notes
+[doc/integration.rst](doc/integration.rst).
 
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure and reason.
 
-- **Whole sign-off run** on the present layout, and the release: not done.
-- **Clock slew** at 14 lookup valid and ready registers, which the step that
-  moves port registers on no gate hung on far clock nets (102.4 ps against
-  60 ps at TT). The fix is a distance limit in that step.
-- **Gate-level maint run** on the final netlist: the cause was the bench
-  (its traffic depended on the simulator's process order, and its
-  host-arbitration model kept too many readings). The testbench is fixed and
-  passes every run on the RTL and both netlists of 2db1dcc off sign-off's
-  command lines; sign-off's gatesim has not run since.
-- **Surviving mutants**: one bank's clear operation and a walk-cache pair
-  fault are now caught (reset_core, ring). The ring acknowledge's reset
-  value, the host-range fault code and the walk cache's fill block cannot
-  be reached from the ports, and a walk's final-level mutant is equivalent;
-  review rows for them are still to be written.
-- **Global routing** leaves 63 gcell edges in the 10% reserve of the layer
-  adjustment (none short of a free track); detailed routing closes.
-- **Clock insertion**: about 400 ps at SS from the tree builder; a trunk of
-  our own, which would remove most remaining hold cells, is not built
+- **Port skew**: three read-link request registers 71.7 ps after the mean at
+  SS. The port register step found no move for them within its slew and
+  shift limits and does not report what it leaves over the tolerance.
+- **Timing models**: the lookup ports' input hold in the models is up to
+  47.3 ps better than flat at SS (tolerance 45.5 ps), and the ring-clock scan
+  ports differ by 17 to 24 ps against a 15 ps floor. Not analysed.
+- **Hold cells**: 9,526 on the routed block. The tree stage adds the fewest
+  yet (6,230), but the repair on extracted wires adds about 3,300, and the
+  tree is 13 levels deep on this placement. A trunk of our own is not built
   (specification, Clock plan).
-- **Hand-off**: the cluster top's owner has not checked the views; the
-  integration notes' figures come from the layout of 2db1dcc and await the
-  release run.
+- **Global routing** leaves 28 gcell edges in the 10% reserve of the layer
+  adjustment (none short of a free track); detailed routing closes.
+- **Surviving mutants**: 16 (the ring acknowledge's reset value, a latency
+  of one ring cycle within the response bound, DR-38) and 98 (equivalent,
+  DR-41).
+- **Release 1.0** and the cluster top owner's check of the views wait for
+  sign-off.
 
 ## Building and testing
 
@@ -95,7 +104,7 @@ runs each step. Nothing else is fetched.
 | `make ci` | the test command: `signoff` on the RTL and testbench (bench, mutants, coverage), the flow at full size through the final database with its gates (overflow, router DRC, setup and hold per mode), the floorplan check and its failing case, the early sign-off check on the placed and the routed database, the equivalence of the routed netlist with the RTL, and the own checks on the routed block with their failing cases |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `final`, `views` | the flow by stage, into `build/flow/`; a stage reruns only when its inputs' content changes; `views` writes the hand-off views into `build/flow/views/` |
 | `make signoff` | rebuilds every stage (about 12 minutes on 8 threads), then runs the whole sign-off with `--record` and every own check, the hand-off checks included (outside CI; about two hours) |
-| `make own-checks` | the own checks alone, on the last layout |
+| `make own-checks` | the own checks alone, on the last layout, the broken designs that the bench must fail (`bench-bad`) included |
 | `make model` | the Murphi protocol models (outside CI; needs `rumur`) |
 
 `build/` may be a link to a cache folder; the flow and `signoff` write only
