@@ -385,7 +385,10 @@ variant named beside a model is one that brings the fault back and must fail.
        port skew then passed, but 14 single registers moved one by one onto
        one far net missed the clock slew limit (102 ps against 60 ps). A move
        is now undone when it takes its net's slew over 60 ps at the slow
-       corner on placement estimates.
+       corner on placement estimates, or shifts the net's other loads by
+       more than 2 ps. The release run of 2ef0584 then read 34.1 ps of slew,
+       but port skew failed again, 71.7 ps at three read-link registers for
+       which no move stayed within those limits. That is open.
      - sign-off clocks, clock report, clock plan run record
    * - DR-33
      - serious
