@@ -16,6 +16,11 @@ proc detach_macro_clocks {} {
 # the gate and the branch behind it. Its edge then comes before that of
 # the registers that feed it, which pays the memories' 50 ps hold time, and
 # the read data gets the same time on top.
+# Each memory has a buffer of its own beside the driver of that net. A
+# memory's clock pin takes 25 fF, and hung on the net itself two of them
+# took its slew to 113 ps at the slow corner: every branch below such a
+# net, balanced by the tree builder without them, then came up to 70 ps
+# late, and with it three read-link port registers.
 proc attach_macro_clocks {detached} {
   set gates {}
   foreach inst [[block] getInsts] {
@@ -45,6 +50,11 @@ proc attach_macro_clocks {detached} {
     }
     if {$best eq ""} { error "no clock gate on $root near [$inst getName]" }
     [$inst findITerm clk] connect $best
+    set driver [[clock_driver $best] getInst]
+    lassign [$driver getLocation] dx dy
+    insert_buffer -buffer_cell $::macro_clock_buffer -load_pins [get_pins "[timer_name $inst]/clk"] \
+      -location [list [um $dx] [um $dy]] -buffer_name macro_clkbuf -net_name macro_clknet
+    [[$inst findITerm clk] getNet] setSigType CLOCK
   }
 }
 
@@ -132,11 +142,13 @@ proc illegal_macros {} {
 proc timer_name {inst} { string map {\\ {}} [$inst getName] }
 
 # Midway between the early and the late rising edge, as the port budgets
-# take it.
+# take it, or with ::arrival_edge at late the slow corner's late edge alone.
+set ::arrival_edge mid
 proc clock_arrival {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} { return "" }
+  if {$::arrival_edge eq "late"} { return $late }
   expr {($early + $late) / 2.0}
 }
 
@@ -300,7 +312,12 @@ proc group_offset {pins mean} {
 # one that shifts the net's other loads: two lookup gates hung on a trunk
 # net delayed the branches below it and took the hold cells from 6,600 to
 # 10,200 after the tree.
+# Offsets are read on the slow corner's late edges. Port skew grows with
+# the tree's delay, so the slow corner binds, and midpoints over the fast
+# and the slow corner had read about 0.6 of the routed slow corner's
+# offsets: a gate moved to -23.6 ps by midpoints came out 44.6 ps early.
 proc balance_port_clocks {target lowest tolerance limits} {
+  set ::arrival_edge late
   lassign [register_arrivals] means registers
   set clocks {}
   set groups {}
@@ -314,6 +331,7 @@ proc balance_port_clocks {target lowest tolerance limits} {
     dict lappend groups [$gate getName] [get_pins "[$inst getName]/CLK"]
   }
   set moved 0
+  set left {}
   dict for {name pins} $groups {
     set mean [dict get $means [dict get $clocks $name]]
     set gate [[block] findInst $name]
@@ -331,12 +349,22 @@ proc balance_port_clocks {target lowest tolerance limits} {
     if {$offset > $target + $tolerance} {
       set offset [move_to_nearby_net $gate $pins $mean $offset $target $tolerance $lowest $limits]
     }
+    set late [expr {$offset > $target + $tolerance}]
+    set early [expr {$offset < $lowest}]
+    if {$late || $early} {
+      lappend left [format "%s (%d registers, %+.1f ps)" $name [llength $pins] $offset]
+    }
     if {$offset == $start} continue
     incr moved
     puts [format "Clocks: %s %d port registers from %+.1f to %+.1f ps, now on %s" $name \
             [llength $pins] $start $offset [[$pin getNet] getName]]
   }
   puts "Clocks: $moved port register gates and ungated port registers moved up their tree"
+  # What no move brought within the window is reported, for sign-off's
+  # port skew check to judge on the routed block.
+  puts "Clocks: [llength $left] port register groups left outside $lowest to [expr {$target + $tolerance}] ps"
+  foreach entry $left { puts "Clocks: left $entry" }
+  set ::arrival_edge mid
 }
 
 # Where one buffer up is too far, the gate moves to the nearest ungated net

@@ -5,12 +5,15 @@ set clock_wire_layer M5
 set clock_cluster_size 32
 set clock_cluster_diameter 50
 set clock_max_skew 30
+# Each memory's clock pin gets a buffer of its own (see attach_macro_clocks).
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
 # Port register gates are moved up the tree while their registers lie more
-# than the tolerance after the target, and never below the lowest. The
-# flow's arrivals are midpoints over both corners, which read about 0.8 of
-# the slow corner's offsets.
+# than the tolerance after the target, and never below the lowest, read on
+# the slow corner's late edges on placement estimates (ps). Sign-off allows
+# 45 ps either side of the mean at SS; routing moved offsets by up to 10 ps
+# from these estimates.
 set port_clock_target -5
-set port_clock_tolerance 8
+set port_clock_tolerance 15
 set port_clock_lowest -25
 # No move may take a clock net's slew above this, read at the slow corner on
 # placement estimates (ps). Sign-off's limit is 60 ps at the typical corner;
