@@ -128,12 +128,17 @@ $(BUILD)/6_final.gds: $(BUILD)/final.stamp
 # HAND-OFF VIEWS
 # Each corner's timing view is written in a session of its own.
 VIEW_CORNERS = slow typical fast
+# The views are timed on the sign-off's extraction of the final DEF, which
+# flow/view_parasitics.tcl writes as views/ptw.spef.
 $(BUILD)/views.stamp: $(BUILD)/6_final.gds FORCE
-	$(call stamp,$(BUILD)/6_final.gds $(BUILD)/6_final.odb $(FLOW_COMMON) $(SDC_SHIFT) flow/views.tcl,$(STAMP_PNR))
+	$(call stamp,$(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.def $(FLOW_COMMON) $(SDC_SHIFT) \
+	  flow/views.tcl flow/view_parasitics.tcl,$(STAMP_PNR) openroad)
 
 views: $(BUILD)/views/ptw.gds
 $(BUILD)/views/ptw.gds: $(BUILD)/views.stamp
 	@mkdir -p $(BUILD)/views
+	FLOW_BUILD=$(BUILD) $(OPENROAD) flow/view_parasitics.tcl > $(BUILD)/views/parasitics.log 2>&1 \
+	  || { tail -20 $(BUILD)/views/parasitics.log; exit 1; }
 	for corner in $(VIEW_CORNERS); do \
 	  FLOW_CORNER=$$corner $(PNR) flow/views.tcl > $(BUILD)/views/$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/views/$$corner.log; exit 1; }; \

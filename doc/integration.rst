@@ -39,7 +39,9 @@ corner alone, from the functional constraints without their driving cells.
        timed input, clock-to-output arcs on every output and the clock tree
        delays
    * - ``ptw.v``, ``ptw.spef``
-     - the netlist and the flow's extraction of the final database
+     - the netlist, and the extraction of the final DEF that the sign-off
+       makes (the kit's rules, with the kit's cut resistances), on which the
+       timing views are timed
    * - ``ptw_func.sdc``, ``ptw_shift.sdc``
      - the constraints of each mode as timed on the final database, with the
        mean clock arrivals resolved to reference registers
@@ -257,11 +259,19 @@ Using the timing models
 =======================
 
 The models' setup and hold checks carry the block's 5% derates. Their
-clock-to-output arcs carry none, and their early arcs are the nominal least
-delay. The top must give the block's cell the early derate on its delays
-(``set_timing_derate -early -cell_delay 0.95`` on the block's library cell)
-and no derate of its own on its checks. The late arcs agree with the flat
-figures without a derate, and we have not found why they need none.
+clock-to-output arcs carry none, early or late. The top must give the block's
+cell both derates on its delays (``set_timing_derate -early -cell_delay 0.95``
+and ``set_timing_derate -late -cell_delay 1.05`` on the block's library cell)
+and no derate of its own on its checks. Without the late one the model read
+the long ``scan_out[31]`` path 25 ps faster than the flat sign-off at SS, about
+5% of that path.
+
+The views are timed on the same extraction as the sign-off. The flow's own
+extraction read the lookup input paths slower: on ``lk7_req_data[50]`` the two
+inverters and the wire to the register took 142.5 ps at SS on it, against
+116.5 ps on the sign-off's, and the port net 18.4 fF against 14.6 fF. Models
+written from the flow's extraction read that port's hold 48.3 ps better than
+flat, over the tolerance below, at every corner.
 
 ``make check-model`` times each model in a stand-in top that holds one copy,
 reads the functional constraints as written and clocks the partner registers
@@ -276,10 +286,7 @@ commit 2db1dcc), while the
 stand-in can give its partners only the derates themselves. Both analyses then
 spread the block's tree within the same 10% band that the 5% derates make, so
 a model within it shows the top nothing that the sign-off does not already
-allow. The floor covers the port wires. The model is written from the flow's
-extraction and the sign-off extracts afresh, and on the layout of commit
-2db1dcc the two gave 171.0 and 186.1 ps of setup slack on ``lk0_rsp_data[3]``
-in the same timer.
+allow. The floor covers the port wires.
 
 .. list-table:: Largest model minus flat slack by check over the lookup ports, and the misses, release run of commit 2ef0584 (ps)
    :header-rows: 1

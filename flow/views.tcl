@@ -7,7 +7,8 @@ file mkdir $views_dir
 
 read_db [file join $build_dir 6_final.odb]
 source [file join $platform_dir setRC.tcl]
-set spef [file join $build_dir 6_final.spef]
+# The sign-off's extraction, written by view_parasitics.tcl.
+set spef [file join $views_dir ptw.spef]
 read_spef $spef
 set ::clock_tree_built 1
 
@@ -146,6 +147,5 @@ foreach line $lines {
 close $target
 file delete $blocked
 
-# NETLIST AND PARASITICS
+# NETLIST
 write_verilog [file join $views_dir ptw.v]
-file copy -force $spef [file join $views_dir ptw.spef]

@@ -151,8 +151,10 @@ foreach direction {input output} {
 }
 
 # The model's checks carry the block's derates, so the constraints' own are
-# left out. Its clock-to-output arcs carry none, so they take the early
-# derate, as the top must give them.
+# left out. Its clock-to-output arcs carry none, early or late, so the
+# block's cell takes both derates, as the top must give them. Without the
+# late one the model read the long scan_out[31] path 25 ps faster than the
+# flat sign-off at SS, about 5% of it.
 set stand_in_sdc [file join $::env(MODEL_OUT) stand_in_$corner.sdc]
 set channel [open $stand_in_sdc w]
 puts $channel [regsub -all -line {^(source|set_timing_derate)\s.*$} $constraints {}]
@@ -160,6 +162,7 @@ close $channel
 if {[catch {read_sdc $stand_in_sdc} message]} { give_up $message }
 set_propagated_clock [get_clocks [dict keys $mean]]
 set_timing_derate -early -cell_delay [dict get $derates early] [get_lib_cells */ptw]
+set_timing_derate -late -cell_delay [dict get $derates late] [get_lib_cells */ptw]
 
 # COMPARISON
 # Each port with a budget is compared in every check that the flat table
