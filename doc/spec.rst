@@ -551,24 +551,30 @@ Three steps after the builder place the clock where the data flow needs it.
 - The memories' clock pins are taken off before the tree is built, because the
   builder would otherwise give them a trunk far from their registers'
   branches. Afterwards each memory is hung on the clock net of the nearest
-  clock gate, ahead of the gate and its branch. A memory's edge then comes
-  about one gate and two buffer levels before that of the registers that feed
-  it. This pays the memories' 50 ps hold on the 8,448 range-macro inputs
-  without delay cells on most of them, and it gives the read data the same
-  time on top.
+  clock gate, ahead of the gate and its branch, through a BUFx12f of its own
+  placed beside that net's driver. A memory's clock pin takes 25 fF, and hung
+  straight on a tree net two of them took its slew to 113 ps at SS and every
+  branch below it up to 70 ps late (run record of the memory clock buffers).
+  On the layout of commit 2ec6d22 the memories' edges come 86 ps before the
+  registers' mean at SS and 49 ps at FF (means over the 36 memories, own clock
+  report on the flow's extraction). This pays most of the memories' 50 ps hold on
+  the 8,448 range-macro inputs without delay cells, and it gives the read
+  data the same time on top.
 - The port budgets count from the mean register arrival of the port's clock,
   and sign-off allows a port register 45 ps from that mean. Each clock gate
   whose registers take an input port or drive an output port is moved up its
   tree, one buffer at a time on new estimates, while its registers lie more
-  than 8 ps after a point 5 ps ahead of the mean, and a step that would take
+  than 15 ps after a point 5 ps ahead of the mean, and a step that would take
   them more than 25 ps ahead is taken back. Where one buffer is too far, the
   gate moves to the nearest ungated net of the tree that comes early by what
-  it must gain. The flow reads these offsets as midpoints over both corners,
-  about 0.8 of the slow corner's. Registers of a port on no gate move the same
-  way on their own. A move is undone when the new net's slew passes 60 ps at
-  the slow corner on estimates, or when it shifts the arrival at any other
-  load of that net by more than 2 ps, so that no net fills up with far
-  registers and no branch below a trunk net is delayed.
+  it must gain. The offsets are read on the slow corner's late edges, since
+  the slow corner binds; midpoints over both corners had read about 0.6 of the
+  routed slow offsets. Registers of a port on no gate move the same way on
+  their own. A move is undone when the new net's slew passes 60 ps at the slow
+  corner on estimates, or when it shifts the arrival at any other load of that
+  net by more than 2 ps, so that no net fills up with far registers and no
+  branch below a trunk net is delayed. The step lists each group that it
+  leaves outside the window.
 - Each scan chain is restitched leaf by leaf (Test), and it starts and ends on
   the two leaves nearest the mean, because ``scan_in`` and ``scan_out`` have
   port budgets too.
@@ -589,7 +595,7 @@ The targets follow from the budgets at the two corners.
    * - port register against the mean, SS
      - -30 to +15 ps
      - sign-off allows 45 ps, and routing moved arrivals by up to 20 ps after
-       the tree
+       the tree (by up to 26 ps on the layout of commit 2ec6d22)
    * - memory clock ahead of the registers that feed it, FF
      - at least 40 ps
      - the macros' hold is 55 ps after the derate, and the address and enable
@@ -616,60 +622,70 @@ have not built one, and the builder's trunk stands.
 
 .. list-table:: Hold cells by class on the routed block
    :header-rows: 1
-   :widths: 40 13 13 13 21
+   :widths: 32 11 11 11 11 24
 
    * - class (what the hold cell's path ends on)
      - first plan
      - clock plan
+     - slew limits
      - present
      - cause
    * - data pins of registers inside the units
      - 4,099
      - 3,389
      - 4,389
+     - 3,553
      - derate on the unshared clock path
    * - scan inputs, where a chain changes clock leaf
      - 2,628
      - 2,339
      - 2,120
+     - 2,188
      - as above
    * - lookup request registers
      - 1,066
      - 615
      - 762
+     - 933
      - input delay of 0 against the mean at the minimum
    * - read-link and maintenance-link registers
      - 641
      - 694
      - 628
+     - 680
      - as above
    * - memory inputs
      - 528
      - 115
      - 104
-     - the walk cache's nearest gate gives it only 15 ps of lead
+     - 739
+     - the memory's own clock buffer takes part of its lead
    * - logic inputs, ring registers and others
      - 296
      - 293
      - 1,523
+     - 376
      - as the first row
    * - all
      - 9,258
      - 7,445
      - 9,526
+     - 8,469
      -
 
 The first plan column counts the routed block of the outline 347.976 x
 248.400 um (commit 2db1dcc), with clusters of 24 within 40 um and no moves after
 the builder. The clock plan column counts the routed block at 62% of commit
-4c65a28, and the present column that of commit 2638c03, with the RTL of DR-39
-and DR-40 and the slew and shift limits on the port moves. All three come from
-``make hold-report``. The present block takes the fewest cells at the tree
-(6,230), but its tree is 13 levels deep where the earlier one had 12, and the
-repair on extracted wires adds about 3,300 cells where it added about 740
-before. The longer insertion is the likely cause through the derate, which we
-have not shown. The run records of the clock plan and of the clock slew give
-the attempts.
+4c65a28, the slew limits column that of commit 2638c03, with the RTL of DR-39
+and DR-40 and the slew and shift limits on the port moves, and the present
+column that of commit 2ec6d22, where each memory has a clock buffer of its
+own. All four come from ``make hold-report``. On the layout of 2638c03 the
+tree stage added 6,230 cells and the repair on extracted wires about 3,300
+more; two memories hung straight on tree nets had slowed the branches below
+them. With the memories on buffers of their own the tree stage adds 8,005 and
+the routed repair about 460. The memory inputs take 635 more, since each
+memory's edge now comes one buffer later; hanging the buffer one level higher
+would give that back, and is not tried.
 
 ``ring_clk`` enters on the west edge at the central channel and feeds a small
 tree of its own at the west end. The insertion delay of both trees and the port

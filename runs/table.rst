@@ -43,4 +43,10 @@ slew limit, RTL of DR-39/40     final         +7.7      0         +8.1       -- 
 slew and shift limits, 2638c03  clock tree    +0.7      --        +3.9       --         --          --        82,353
 slew and shift limits, 2638c03  global route  -139.7    --        -38.7      28         --          --        82,353
 slew and shift limits, 2638c03  final         +7.8      0         +8.1       --         0           123,237   82,353
+memory clock buffers            clock tree    +9.5      0         +4.4       --         --          --        82,353
+memory clock buffers            global route  -158.2    --        -20.6      15         --          --        82,353
+memory clock buffers            final         +25.2     0         +8.1       --         0           122,231   82,353
+slow late edges, 2ec6d22        clock tree    +9.3      0         +4.3       --         --          --        82,353
+slow late edges, 2ec6d22        global route  -139.7    --        -19.2      25         --          --        82,353
+slow late edges, 2ec6d22        final         +8.0      0         +8.1       --         0           121,958   82,353
 ==============================  ============  ========  ========  =========  =========  ==========  ========  ===========
