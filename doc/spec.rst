@@ -659,7 +659,8 @@ have not built one, and the builder's trunk stands.
      - 115
      - 104
      - 739
-     - the memory's own clock buffer takes part of its lead
+     - not shown; more lead took more cells (run record of the memory clock
+       buffers)
    * - logic inputs, ring registers and others
      - 296
      - 293
@@ -683,9 +684,10 @@ own. All four come from ``make hold-report``. On the layout of 2638c03 the
 tree stage added 6,230 cells and the repair on extracted wires about 3,300
 more; two memories hung straight on tree nets had slowed the branches below
 them. With the memories on buffers of their own the tree stage adds 8,005 and
-the routed repair about 460. The memory inputs take 635 more, since each
-memory's edge now comes one buffer later; hanging the buffer one level higher
-would give that back, and is not tried.
+the routed repair about 460. The memory inputs take 635 more, and the cause
+is not shown: hanging each memory's buffer one level higher gave the memories
+30 ps more lead at SS and took 1,392 cells there (run record of the memory
+clock buffers).
 
 ``ring_clk`` enters on the west edge at the central channel and feeds a small
 tree of its own at the west end. The insertion delay of both trees and the port

@@ -58,6 +58,14 @@ and are judged on the routed block.
    outside that window. On this tree every group already lay within the window
    at the tree stage, so nothing moved. The routed block reads -19.0 to
    +35.7 ps at SS. This is the flow of commit 2ec6d22.
+3. **Memory buffers one level higher (rejected).** To give the memories back
+   the lead that their buffer takes, each buffer hung on the net above the
+   one that the nearest gate sits on. The memories then came 116 ps before
+   the registers' mean at SS and 66 ps at FF (86 and 49 ps in attempt 2), but
+   the hold cells on memory inputs rose from 739 to 1,392, setup fell to
+   +0.8 ps and the lookup port 5 response gate came out 41.3 ps late. Why
+   the memory inputs took more cells with more lead is not analysed. The
+   flow keeps attempt 2.
 
 ==================================  ===========  ==========  ==========  ========  ==========
 attempt                             port regs.,  hold cells  hold cells  setup,    overflow
@@ -66,12 +74,13 @@ attempt                             port regs.,  hold cells  hold cells  setup, 
 before (layout of 2638c03)          -44.6/+72.1  6,230       9,526       +7.8 ps   28
 1. buffer for each memory           -46.4/+19.8  7,908       8,500       +25.2 ps  15
 2. and slow late-edge offsets       -19.0/+35.7  8,005       8,469       +8.0 ps   25
+3. buffers one level higher         -27.7/+41.3  8,589       9,210       +0.8 ps   23
 ==================================  ===========  ==========  ==========  ========  ==========
 
 Port register figures come from the own probe on the flow's extraction, hold
 cells from ``make hold-report`` on the tree and final databases, setup from the
 final stage of the functional mode. The router closed at no violation in all
-three.
+four.
 
 What it costs and what stays open
 ---------------------------------
@@ -80,7 +89,8 @@ The memories now come about one buffer later, and their inputs take 739 hold
 cells where they took 104. The branches that the memories had slowed no longer
 need padding, and the repair on extracted wires adds about 460 cells where it
 added about 3,300, so the block takes about 1,060 fewer in all. Hanging each
-memory's buffer one level higher would give the lead back; it is not tried.
+memory's buffer one level higher gave the lead back but took more cells
+(attempt 3).
 
 Routing still moves a group's offset far from the tree stage's estimate: the
 lookup port 5 response gate read +9.9 ps on estimates and +35.7 ps routed, and

@@ -49,4 +49,6 @@ memory clock buffers            final         +25.2     0         +8.1       -- 
 slow late edges, 2ec6d22        clock tree    +9.3      0         +4.3       --         --          --        82,353
 slow late edges, 2ec6d22        global route  -139.7    --        -19.2      25         --          --        82,353
 slow late edges, 2ec6d22        final         +8.0      0         +8.1       --         0           121,958   82,353
+memory buffers higher (rej.)    global route  --        --        --         23         --          --        82,353
+memory buffers higher (rej.)    final         +0.8      0         +8.1       --         0           --        82,353
 ==============================  ============  ========  ========  =========  =========  ==========  ========  ===========
