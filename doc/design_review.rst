@@ -388,8 +388,14 @@ variant named beside a model is one that brings the fault back and must fail.
        corner on placement estimates, or shifts the net's other loads by
        more than 2 ps. The release run of 2ef0584 then read 34.1 ps of slew,
        but port skew failed again, 71.7 ps at three read-link registers for
-       which no move stayed within those limits. That is open.
-     - sign-off clocks, clock report, clock plan run record
+       which no move stayed within those limits. Their branch sat below two
+       tree nets on which four memory clock pins (25 fF each) had been hung,
+       at 113 ps of slew. Each memory now has a clock buffer of its own, and
+       the step reads offsets on the slow corner's late edges and lists what
+       it leaves outside its window. The release run of 35ad691 reads 38.1 ps
+       at SS (0 of 1,573 over) and 31.6 ps of slew.
+     - sign-off clocks, clock report, run records of the clock plan, the
+       clock slew and the memory clock buffers
    * - DR-33
      - serious
      - The routed block held 9,258 hold cells. The real skew between launch and

@@ -9,10 +9,9 @@ interface specification, and the floorplan, clocking and power grid in the
 Ratnapura-PTW specification.
 
 Every figure below names the run it comes from: the release run, the whole
-sign-off run on the layout that commit 2ef0584 builds, and the views and
-hand-off checks of that run. The block is not signed off. That run failed port
-skew at three read-link registers, and the timing-model check below fails, so
-the views are not yet fit for the top's sign-off.
+sign-off run on the layout that commit 35ad691 builds, and the views and
+hand-off checks of that run. That run signed the block off (SIGNOFF PASS),
+and every hand-off check passed in it.
 
 Hand-off views
 ==============
@@ -59,7 +58,7 @@ budgets count from the mean clock arrival at the block's registers, so the
 cluster top must clock each port's partner registers at the block's clock pin
 arrival plus that mean. This is the one figure that the top balances to.
 
-.. list-table:: Mean register arrival from the clock pin, release run of commit 2ef0584
+.. list-table:: Mean register arrival from the clock pin, release run of commit 35ad691
    :header-rows: 1
    :widths: 16 14 14 14 42
 
@@ -69,25 +68,26 @@ arrival plus that mean. This is the one figure that the top balances to.
      - FF (ps)
      - reference register at SS
    * - ``clk``
-     - 454.5
-     - 346.5
-     - 285.5
-     - ``g_bank[3].u_bank.u_wdata.q[132]``
+     - 441.8
+     - 338.3
+     - 279.2
+     - ``u_walk.g_context[1].u_context.host_page_q[28]``
    * - ``ring_clk``
      - 117.2
      - 87.0
-     - 69.7
-     - ``u_ring_regs.u_node.write_data[10]``
+     - 69.8
+     - ``u_ring_regs.u_node.header_low[9]``
 
 The sign-off times a port's budget from its reference register late on both
 sides of a setup check and early on both sides of a hold check. On the layout
-of commit 2db1dcc that register's early arrival at SS was 7.4% below the mean;
-it was not measured again in the release run.
+of commit 35ad691 that register's early arrival at SS is 409.3 ps, 7.4% below
+the mean (own timing run on the sign-off's extraction and its constraints as
+timed).
 
 The timing models carry the whole tree as clock tree delays. The least one is
 set by the memories, which hang ahead of the clock gates.
 
-.. list-table:: Clock tree delays in the timing views at zero input slew (ps), views of the release run of commit 2ef0584
+.. list-table:: Clock tree delays in the timing views at zero input slew (ps), views of the release run of commit 35ad691
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -96,13 +96,13 @@ set by the memories, which hang ahead of the clock gates.
      - TT
      - FF
    * - ``clk``
-     - 279.3 to 532.1
-     - 218.6 to 399.5
-     - 184.3 to 325.6
+     - 276.8 to 469.9
+     - 219.1 to 366.2
+     - 186.3 to 308.5
    * - ``ring_clk``
-     - 104.3 to 113.6
-     - 78.0 to 85.5
-     - 63.1 to 69.4
+     - 103.9 to 115.8
+     - 77.6 to 87.4
+     - 62.8 to 71.2
 
 The two clocks are asynchronous. Nothing in the top may relate them, and every
 crossing is inside the block. In shift mode both clocks run at 10 ns.
@@ -211,8 +211,8 @@ the M9 straps, since the abstract leaves M9 free of obstructions for that.
 The chip's static drop limit is 3% per rail, and the drops of the levels add.
 We give the block 2.0% (12.6 mV at 0.63 V) from its M9 pins to its cells and
 memories, and leave 1.0% (6.3 mV) to the cluster top and the chip down to
-those pins. The release run measured VDD 0.88% (6.16 mV) and VSS 0.95%
-(6.62 mV) with ideal supplies on every M9 strap along its whole length. Its memory power comes from the typical-only Liberty,
+those pins. The release run measured VDD 0.84% (5.85 mV) and VSS 0.85%
+(5.92 mV) with ideal supplies on every M9 strap along its whole length. Its memory power comes from the typical-only Liberty,
 so both figures are estimates.
 
 Reserved tracks and layers
@@ -282,15 +282,14 @@ run's timing reports.
 The tolerance is 10% of the mean register arrival of the port's clock, and at
 least 15 ps. The flat analysis times a budget from one reference register
 spread by the block's own derates (7.4% below the mean at SS on the layout of
-commit 2db1dcc), while the
-stand-in can give its partners only the derates themselves. Both analyses then
+commit 35ad691), while the stand-in can give its partners only the derates themselves. Both analyses then
 spread the block's tree within the same 10% band that the 5% derates make, so
 a model within it shows the top nothing that the sign-off does not already
 allow. The floor covers the port wires.
 
-.. list-table:: Largest model minus flat slack by check over the lookup ports, and the misses, release run of commit 2ef0584 (ps)
+.. list-table:: Largest model minus flat slack by check over the lookup ports, release run of commit 35ad691 (ps)
    :header-rows: 1
-   :widths: 9 13 13 13 13 11 28
+   :widths: 12 15 15 15 15 14 14
 
    * - corner
      - input setup
@@ -300,41 +299,45 @@ allow. The floor covers the port wires.
      - tolerance ``clk``
      - result
    * - SS
-     - -34.6
-     - +47.3
-     - +32.8
-     - +19.8
-     - 45.5
-     - fail: lookup input hold (``lk7_req_data[17]``), ``scan_in[31]`` and
-       ``scan_out[31]`` against the 15 ps floor of ``ring_clk``
+     - +13.1
+     - +26.7
+     - -13.4
+     - -9.2
+     - 44.2
+     - pass
    * - TT
-     - -24.7
-     - +36.9
-     - +25.5
-     - +15.4
-     - 34.7
-     - fail: lookup input hold, ``scan_in[31]``
+     - +10.0
+     - +19.6
+     - -10.4
+     - -5.9
+     - 33.8
+     - pass
    * - FF
-     - -22.2
-     - +30.4
-     - +21.8
-     - +12.8
-     - 28.5
-     - fail: lookup input hold, ``scan_in[31]``
+     - +6.7
+     - +13.0
+     - -7.2
+     - -2.7
+     - 27.9
+     - pass
 
-The maintenance, read-link and ring ports pass at every corner, the largest
-difference there being +18.8 ps (read-link input setup at SS). The lookup
-misses are all on port 7's request data, where the model reads hold 30 to
-47 ps better than flat, and ``scan_in[31]`` differs by 15.5 to 24.3 ps. The
-cause is not analysed. Port 7's request registers and the three read-link
-registers that miss port skew both lie far from the mean, which the flat
-analysis and the model treat differently, but that is not shown. On the layout
-of commit 2db1dcc every group passed at every corner.
+Every other port group passes at every corner too. The largest difference
+outside the lookup ports is +18.5 ps (scan input hold at SS); the ring ports,
+on ``ring_clk`` with its 15 ps floor, differ by at most 3.4 ps. A positive
+figure is a model that reads more slack than the flat sign-off. The input
+hold of the lookup ports is the least conservative figure: the model can
+read it up to 26.7 ps better than flat at SS, so a top that closes hold at
+those inputs with less margin than that has not shown flat hold.
+
+In the release run of commit 2ef0584, whose models came from the flow's own
+extraction and whose stand-in gave the block no late derate, lookup input
+hold read 47.3 ps better than flat at SS, over its tolerance, and the
+ring-clock scan ports 15.5 to 24.3 ps off, over their floor.
 
 Without the early derate on the models' delays, the early clock-to-output arcs
-read hold at the outputs up to 55 ps (SS) and 39 ps (FF) better than flat. The
-typical view offered as the fast one fails by up to 117 ps in the release
-run. These two figures of the derate come from the layout of commit 2db1dcc.
+read hold at the outputs up to 55 ps (SS) and 39 ps (FF) better than flat, on
+the layout of commit 2db1dcc. The typical view offered as the fast one fails
+by up to 135.4 ps (read-link output setup) in the release run of commit
+35ad691.
 
 Checks of the views
 ===================
@@ -369,11 +372,8 @@ Checks of the views
        rule check
      - ``trial-route-bad``, the bad abstract of ``check-lef-bad``
 
-In the release run every bad case fails as it must, and every check passes
-except ``check-model`` (above) and ``check-pins``, which failed only because
-the committed pin order was still the earlier layout's; it was written again
-from the release run's routed database and then passes. Each check takes
-seconds. ``make handoff-checks`` runs them all. On the layout of commit
+In the release run every bad case fails as it must, and every check passes.
+Each check takes seconds. ``make handoff-checks`` runs them all. On the layout of commit
 2db1dcc, left to the router, the 3,626 links of that outline also routed
 without a marker, though the router moved some onto other reserved tracks in
 the margin.
@@ -402,6 +402,6 @@ Acceptance
 The project cannot claim the cluster top owner's acceptance. The owner reads
 the views into the cluster top and checks them against the release sign-off
 run: the abstract's outline, pins and openings against the top's floorplan and
-mesh links, the timing models in the top's own timing with the derate above,
+mesh links, the timing models in the top's own timing with the derates above,
 the pin order against the top's core order and link partners, and the power
 hookup and the top's drop against the share above.

@@ -608,7 +608,15 @@ The targets follow from the budgets at the two corners.
      - at most 10 ps
      - 166 registers in one spot, and the crossings are bounded, not timed
 
-Hold decides the last row. A register-to-register path with no logic between
+On the release layout (commit 35ad691) the sign-off reads ``clk`` skew 68.9 ps
+at SS, over the 60 ps target, and the port registers at most 38.1 ps from the
+mean at SS, inside sign-off's 45 ps but outside the -30 to +15 ps target: the
+lookup port 5 response gate, which the tree stage read at +9.9 ps, moved
+26 ps later in routing. The own clock report on the flow's extraction puts the
+memories 49 ps before the registers' mean at FF (mean over the 36, target
+40 ps) and ``ring_clk``'s skew at 7.7 ps.
+
+Hold decides the insertion row. A register-to-register path with no logic between
 (a pipeline copy, or a shift path) gets about 26 ps of clock to output at FF.
 Against it stand 8 ps of hold uncertainty, about 6 ps of hold time, and 10% of
 the clock path that the two registers do not share, because one is taken early

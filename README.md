@@ -14,7 +14,7 @@ counters sit on a register ring. The block is one flat ASAP7 level at
 ![floorplan](runs/floorplan.png)
 
 The picture (drawn by `scripts/floorplan_image.py` from the final layout of
-commit 2ef0584) shows the macros in blue-grey: banks 0 to 3 in the north row
+commit 35ad691) shows the macros in blue-grey: banks 0 to 3 in the north row
 and 4 to 7 in the south row, each two macro columns around its logic channel
 (bank cells in teal), and the walk-cache macros in the central channel's east
 half. Between the rows sit the request crossbar (blue), the bank-to-bank
@@ -26,14 +26,13 @@ the white marks on the edges. The routed picture is in
 
 ## Status
 
-**Not signed off.** The whole sign-off run on the layout that commit
-2ef0584 builds (the release run, record in
-[runs/2026-12-23-release-run.rst](runs/2026-12-23-release-run.rst)) ended
-SIGNOFF FAIL on one item: port skew at SS in the functional mode, 71.7 ps
-against 45 ps at 3 of 1,570 port registers. Every other sign-off check
-passed. Of the project's own checks, the timing-model check of the hand-off
-fails; the rest pass. All figures below come from that run unless the row
-says otherwise, and `runs/signoff.csv` is its record.
+**Signed off: SIGNOFF PASS** in the whole sign-off run on the layout that
+commit 35ad691 builds (the release run: `make signoff` from a clean checkout,
+record in [runs/2026-12-24-release-run.rst](runs/2026-12-24-release-run.rst),
+figures in `runs/signoff.csv`). Every own check passed in the same run. All
+figures below come from that run unless the row says otherwise. Commits after
+35ad691 change documents and run records, and take out of `signoff/pending`
+the timing-model row, whose check passes; the sign-off reads no such key.
 
 The RTL last changed at commit bcbe4dd (DR-39 and DR-40 in the review table).
 
@@ -41,56 +40,57 @@ The RTL last changed at commit bcbe4dd (DR-39 and DR-40 in the review table).
 |---|---|---|---|
 | nested hits per 1,000 cycles, sustained workload | at least 4000 | 4000 | bench `workload` (RTL) |
 | nested-hit latency over all bank pairs | at most 15 cycles, equal for every pair | 14, spread 0, 64 pairs | bench `latency` (RTL) |
-| setup at SS 0.63 V 100 C, 900 ps, 5% OCV, 27 ps uncertainty | no negative slack | +13.7 ps (func), +657.9 ps (shift) | sign-off `slack` |
-| hold at every corner, 8 ps uncertainty | no negative slack | +0.16 ps at SS, +2.1 ps at FF | sign-off `slack` |
-| port registers against the mean clock arrival | within 45 ps | **71.7 ps at SS at 3 of 1,570** (42.1 ps TT, 25.7 ps FF) | sign-off `clocks` |
-| clock slew at register pins | at most 60 ps | 34.1 ps (TT) | sign-off `clocks` |
+| setup at SS 0.63 V 100 C, 900 ps, 5% OCV, 27 ps uncertainty | no negative slack | +10.9 ps (func), +684.7 ps (shift) | sign-off `slack` |
+| hold at every corner, 8 ps uncertainty | no negative slack | +20.4 ps at SS, +13.1 ps at TT, +3.5 ps at FF | sign-off `slack` |
+| port registers against the mean clock arrival | within 45 ps | 38.1 ps at SS, 35.5 ps at TT, 33.3 ps at FF (`g_port[5]` response registers), 0 of 1,573 over | sign-off `clocks` |
+| clock slew at register pins | at most 60 ps | 31.6 ps (TT) | sign-off `clocks` |
+| clock skew, `clk` | at most 60 ps at SS (own target, specification's Clock plan) | 68.9 ps (sign-off figure); 72.3 ps in the own clock report on the flow's extraction | sign-off `clocks`, `make clock-report` |
 | gate-level runs of the bench | pass | 22 of 22 (both netlists, four starts each) | sign-off `gatesim` |
-| mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 | sign-off `mutants` |
+| mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 (survivors 16 and 98, see below) | sign-off `mutants` |
 | coverage | 90% lines and branches | 99.8% lines, 99.5% branches | sign-off `coverage` |
 | starting utilization | 62% | 62.3% (scan flops counted) | sign-off `goals`, `make check-utilization` |
 | outline | 1.4:1, die at most 84,950 um2 | 344.736 x 246.240 um, 84,888 um2, 1.4000:1 | sign-off `goals` |
-| router DRC and global-route overflow | clean | 0 violations; 28 gcell edges one track into the router's reserve, none short of a free track | flow gates, sign-off `routing` |
-| DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
-| static IR drop | at most 3% per rail (2.0% the block's share) | VDD 0.88%, VSS 0.95% | sign-off `ir` |
-| power | | 146.2 mW at TT on the workload (memory power from the typical Liberty, an estimate) | sign-off `power` |
-| SLVT share | at most 32% of cells | 6.1% | `make check-vt` |
+| router DRC and global-route overflow | clean | 0 violations; 25 gcell edges into the router's 10% reserve (24 by one track, one by two), none short of a free track | flow gates, sign-off `routing` |
+| DRC, LVS | clean | clean (the DRC deck ran on 175 of the die's 875 windows, as the sign-off draws them; 159,044 markers in 13 rules that stock blocks break too are not judged) | sign-off `drc`, `lvs` |
+| static IR drop | at most 3% per rail (2.0% the block's share) | VDD 0.84%, VSS 0.85% | sign-off `ir` |
+| power | | 146.3 mW at TT on the workload (memory power 113.1 mW from the typical Liberty, an estimate) | sign-off `power` |
+| SLVT share | at most 32% of cells | 6.2% | `make check-vt` |
 | reserved M7 tracks | no block shape on them | none of 1,796 touched | `make check-tracks`, sign-off `placement` |
-| hold cells after routing | | 9,526 (7,445 on the layout of 4c65a28) | `make hold-report` on the same layout |
-| four-state reset, scan shift | pass | pass; scan shift 32 of 32 chains after a fix to the check (see the run record) | own checks |
-| hand-off views | LEF with reserved tracks, timing models, pin order | LEF, pin order and trial route pass; **timing models fail** (lookup input hold 47.3 ps from flat against 45.5 ps at SS) | `make handoff-checks` |
+| hold cells after routing | | 8,469 (9,526 on the layout of 2638c03) | `make hold-report` on the same layout |
+| four-state reset, scan shift | pass | pass; 32 of 32 chains shift | own checks |
+| hand-off views | LEF with reserved tracks, timing models, pin order | LEF, pin order, trial route (3,592 links, 0 DRC) and timing models (every port group within tolerance at SS, TT and FF) pass | `make handoff-checks` |
 
 ## Release
 
-Release 1.0 is not made, since the block is not signed off. The candidate is
-commit 2ef0584, whose `make signoff` gave the figures above. It hands over,
-from `build/flow/views/` after `make views`: `ptw.gds`, `ptw.lef`,
-`ptw_slow.lib`, `ptw_typical.lib`, `ptw_fast.lib`, `ptw.v`, `ptw.spef`,
-`ptw_func.sdc` and `ptw_shift.sdc`, with the committed pin order
+Release 1.0 is commit 35ad691, signed off by the release run above. It hands
+over, from `build/flow/views/` after `make views`: `ptw.gds`, `ptw.lef`,
+`ptw_slow.lib`, `ptw_typical.lib`, `ptw_fast.lib`, `ptw.v`, `ptw.spef` (the
+sign-off's extraction, on which the timing views are timed), `ptw_func.sdc`
+and `ptw_shift.sdc`, with the committed pin order
 [handoff/ptw_pins.csv](handoff/ptw_pins.csv) and the integration notes
-[doc/integration.rst](doc/integration.rst).
+[doc/integration.rst](doc/integration.rst). `make signoff` builds them all.
+`signoff run signoff/ptw.toml --release` was not run: `signoff/pending` still
+holds the flow's global-route row below, and under the release bars nothing
+may be open.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure and reason.
-
-- **Port skew**: three read-link request registers 71.7 ps after the mean at
-  SS. The port register step found no move for them within its slew and
-  shift limits and does not report what it leaves over the tolerance.
-- **Timing models**: the lookup ports' input hold in the models is up to
-  47.3 ps better than flat at SS (tolerance 45.5 ps), and the ring-clock scan
-  ports differ by 17 to 24 ps against a 15 ps floor. Not analysed.
-- **Hold cells**: 9,526 on the routed block. The tree stage adds the fewest
-  yet (6,230), but the repair on extracted wires adds about 3,300, and the
-  tree is 13 levels deep on this placement. A trunk of our own is not built
-  (specification, Clock plan).
-- **Global routing** leaves 28 gcell edges in the 10% reserve of the layer
-  adjustment (none short of a free track); detailed routing closes.
+- **Global routing** leaves 25 gcell edges in the 10% reserve of the layer
+  adjustment (none short of a free track), which the flow's gate counts; it
+  stands in `signoff/pending` under `routing`. Detailed routing closes with
+  no violation, and sign-off's routing check passes.
+- **Clock skew** of `clk` is 68.9 ps against the specification's own 60 ps
+  target, and the `g_port[5]` response gate lies 38.1 ps after the mean at SS
+  (own target +15 ps): routing moved it 26 ps from the tree stage's estimate,
+  which the tree stage cannot see. A move on the routed database is not built.
+- **Hold cells**: 8,469 on the routed block, 739 of them on memory inputs
+  (104 before the memories got clock buffers of their own); the cause of that
+  rise is not shown (run record of the memory clock buffers).
 - **Surviving mutants**: 16 (the ring acknowledge's reset value, a latency
   of one ring cycle within the response bound, DR-38) and 98 (equivalent,
   DR-41).
-- **Release 1.0** and the cluster top owner's check of the views wait for
-  sign-off.
+- The cluster top owner's acceptance of the views is theirs to give; the
+  integration notes say what they check and against which run.
 
 ## Building and testing
 
@@ -103,7 +103,7 @@ runs each step. Nothing else is fetched.
 |---|---|
 | `make ci` | the test command: `signoff` on the RTL and testbench (bench, mutants, coverage), the flow at full size through the final database with its gates (overflow, router DRC, setup and hold per mode), the floorplan check and its failing case, the early sign-off check on the placed and the routed database, the equivalence of the routed netlist with the RTL, and the own checks on the routed block with their failing cases |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `final`, `views` | the flow by stage, into `build/flow/`; a stage reruns only when its inputs' content changes; `views` writes the hand-off views into `build/flow/views/` |
-| `make signoff` | rebuilds every stage (about 12 minutes on 8 threads), then runs the whole sign-off with `--record` and every own check, the hand-off checks included (outside CI; about two hours) |
+| `make signoff` | rebuilds every stage (about 8 minutes on 8 threads), then runs the whole sign-off with `--record` and every own check, the hand-off checks included (outside CI; about two hours) |
 | `make own-checks` | the own checks alone, on the last layout, the broken designs that the bench must fail (`bench-bad`) included |
 | `make model` | the Murphi protocol models (outside CI; needs `rumur`) |
 
