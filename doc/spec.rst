@@ -667,7 +667,7 @@ have not built one, and the builder's trunk stands.
      - 115
      - 104
      - 739
-     - not shown; more lead took more cells (run record of the memory clock
+     - not shown; more advance took more cells (run record of the memory clock
        buffers)
    * - logic inputs, ring registers and others
      - 296
@@ -694,7 +694,7 @@ more; two memories hung straight on tree nets had slowed the branches below
 them. With the memories on buffers of their own the tree stage adds 8,005 and
 the routed repair about 460. The memory inputs take 635 more, and the cause
 is not shown: hanging each memory's buffer one level higher gave the memories
-30 ps more lead at SS and took 1,392 cells there (run record of the memory
+30 ps more advance at SS and took 1,392 cells there (run record of the memory
 clock buffers).
 
 ``ring_clk`` enters on the west edge at the central channel and feeds a small

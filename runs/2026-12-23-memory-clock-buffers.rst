@@ -59,12 +59,12 @@ and are judged on the routed block.
    at the tree stage, so nothing moved. The routed block reads -19.0 to
    +35.7 ps at SS. This is the flow of commit 2ec6d22.
 3. **Memory buffers one level higher (rejected).** To give the memories back
-   the lead that their buffer takes, each buffer hung on the net above the
+   the advance that their buffer takes, each buffer hung on the net above the
    one that the nearest gate sits on. The memories then came 116 ps before
    the registers' mean at SS and 66 ps at FF (86 and 49 ps in attempt 2), but
    the hold cells on memory inputs rose from 739 to 1,392, setup fell to
    +0.8 ps and the lookup port 5 response gate came out 41.3 ps late. Why
-   the memory inputs took more cells with more lead is not analysed. The
+   the memory inputs took more cells with more advance is not analysed. The
    flow keeps attempt 2.
 
 ==================================  ===========  ==========  ==========  ========  ==========
@@ -89,7 +89,7 @@ The memories now come about one buffer later, and their inputs take 739 hold
 cells where they took 104. The branches that the memories had slowed no longer
 need padding, and the repair on extracted wires adds about 460 cells where it
 added about 3,300, so the block takes about 1,060 fewer in all. Hanging each
-memory's buffer one level higher gave the lead back but took more cells
+memory's buffer one level higher gave the advance back but took more cells
 (attempt 3).
 
 Routing still moves a group's offset far from the tree stage's estimate: the
