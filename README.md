@@ -31,8 +31,9 @@ commit 35ad691 builds (the release run: `make signoff` from a clean checkout,
 record in [runs/2026-12-24-release-run.rst](runs/2026-12-24-release-run.rst),
 figures in `runs/signoff.csv`). Every own check passed in the same run. All
 figures below come from that run unless the row says otherwise. Commits after
-35ad691 change documents and run records, and take out of `signoff/pending`
-the timing-model row, whose check passes; the sign-off reads no such key.
+35ad691 change documents and run records, and in `signoff/pending` take out
+the timing-model row, whose check passes, and add a row for the own clock
+targets that the release run misses; the sign-off reads neither key.
 
 The RTL last changed at commit bcbe4dd (DR-39 and DR-40 in the review table).
 
@@ -79,7 +80,7 @@ may be open.
   adjustment (none short of a free track), which the flow's gate counts; it
   stands in `signoff/pending` under `routing`. Detailed routing closes with
   no violation, and sign-off's routing check passes.
-- **Clock skew** of `clk` is 68.9 ps against the specification's own 60 ps
+- **Clock skew** (`signoff/pending` under `clock-report`) of `clk` is 68.9 ps against the specification's own 60 ps
   target, and the `g_port[5]` response gate lies 38.1 ps after the mean at SS
   (own target +15 ps): routing moved it 26 ps from the tree stage's estimate,
   which the tree stage cannot see. A move on the routed database is not built.
