@@ -23,6 +23,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/layout_checks.mk
 include scripts/handoff.mk
+include scripts/margin.mk
 
 # The thread count changes no result, so the stamps leave it out.
 STAMP_SYNTH = $(filter-out THREADS=%,$(SYNTH))
@@ -165,7 +166,8 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 # Rebuilds every stage that its inputs call for, then runs the sign-off
 # command and the project's own checks. Outside CI, one run at a time.
 OWN_CHECKS = four-state four-state-bad bench-bad scan-shift scan-shift-bad check-vt check-utilization check-tracks \
-             clock-report layout-checks-bad check-floorplan check-floorplan-bad handoff-checks
+             clock-report hold-report hold-report-bad margin-report margin-report-bad layout-checks-bad \
+             check-floorplan check-floorplan-bad handoff-checks
 .PHONY: signoff own-checks
 signoff: views
 	status=0; signoff run $(SIGNOFF_CONFIG) --out build/signoff/ptw -j $(SIGNOFF_JOBS) --record || status=1; \

@@ -1,6 +1,10 @@
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir .. flow settings setup.tcl]
 
+set hold_cell_limit 4200               ;# hold cells on the routed block, at most
+# The bad case lowers the limit below the block's count.
+if {[info exists ::env(HOLD_LIMIT)]} { set hold_cell_limit $::env(HOLD_LIMIT) }
+
 proc give_up {message} {
   puts "FAIL report: $message"
   exit 2
@@ -60,8 +64,15 @@ foreach inst [$block getInsts] {
 }
 if {!$total} { give_up "no hold cell in [file tail $::env(CHECK_ODB)]" }
 
-puts "Hold cells in [file tail $::env(CHECK_ODB)]"
+# REPORT
+puts "Hold cells in [file tail $::env(CHECK_ODB)] by what their path ends on"
 foreach class $order {
-  if {[dict exists $counts $class]} { puts [format "  %-44s %6d" $class [dict get $counts $class]] }
+  puts [format "  %-44s %6d" $class [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}]]
 }
 puts [format "  %-44s %6d" all $total]
+
+if {$total > $hold_cell_limit} {
+  puts "FAIL hold_cells: $total in [file tail $::env(CHECK_ODB)], limit $hold_cell_limit"
+  exit 1
+}
+puts "PASS hold_cells: $total in [file tail $::env(CHECK_ODB)], limit $hold_cell_limit"
