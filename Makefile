@@ -34,7 +34,7 @@ FLOORPLAN_FILES = $(FLOW_COMMON) flow/floorplan.tcl flow/settings/floorplan.tcl 
                   flow/pins.tcl flow/scan.tcl $(call PNR_HOOKS,before_floorplan after_floorplan)
 PLACE_FILES = $(FLOW_COMMON) flow/place.tcl flow/settings/place.tcl flow/scan.tcl \
               $(call PNR_HOOKS,before_place after_place)
-CTS_FILES = $(FLOW_COMMON) flow/cts.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/eco.tcl flow/scan.tcl \
+CTS_FILES = $(FLOW_COMMON) flow/cts.tcl flow/clock_trunk.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/eco.tcl flow/scan.tcl \
             $(call PNR_HOOKS,before_cts cts_args after_cts)
 ROUTE_FILES = $(FLOW_COMMON) flow/route.tcl flow/settings/route.tcl flow/eco.tcl \
               $(call PNR_HOOKS,before_route after_detailed_route after_route)

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir settings place.tcl]
 source [file join $flow_dir settings cts.tcl]
 source [file join $flow_dir eco.tcl]
+source [file join $flow_dir clock_trunk.tcl]
 source [file join $flow_dir scan.tcl]
 
 load_design 3_place
@@ -15,12 +16,21 @@ run_hook before_cts
 # registers' branches, so their clock pins join the register tree later.
 set macro_clocks [detach_macro_clocks]
 
+# CLOCK TRUNK
+# clk gets a trunk of fixed depth, built by script, and the tree builder
+# builds only ring_clk's small tree.
+if {$clock_trunk} {
+  build_clock_trunk [[[block] findBTerm clk] getNet] [lmap entry $macro_clocks { lindex $entry 0 }]
+  set cts_tool_args [list -clk_nets ring_clk]
+} else {
+  set cts_tool_args {}
+}
+
 # CLOCK TREE
-set cts_tool_args {}
 run_hook cts_args
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$cts_tool_args
-attach_macro_clocks $macro_clocks
+if {!$clock_trunk} { attach_macro_clocks $macro_clocks }
 
 # TIMING AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, so the
@@ -32,14 +42,21 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# TRUNK BALANCE
+if {$clock_trunk} {
+  balance_trunk $trunk_balance_rounds $trunk_balance_tolerance $trunk_balance_top
+  estimate_parasitics -placement
+}
+
 # PORT REGISTERS AT THE MEAN
-balance_port_clocks $port_clock_target $port_clock_lowest $port_clock_tolerance \
-  [list $port_clock_slew_limit $port_clock_shift_limit]
-estimate_parasitics -placement
+if {!$clock_trunk} {
+  balance_port_clocks $port_clock_target $port_clock_lowest $port_clock_tolerance \
+    [list $port_clock_slew_limit $port_clock_shift_limit]
+  estimate_parasitics -placement
+}
 
-# SCAN ORDER
+# SCAN ORDER AND REPAIR
 restitch_by_clock_leaf [file join $build_dir 3_scan_chains.txt] [file join $build_dir 4_scan_chains.txt]
-
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 # The memories ask for 50 ps of hold at every corner. Delay cells pay that

@@ -157,7 +157,56 @@ proc leaf_offset {group means registers} {
   return [expr {abs($time - [dict get $means $clock])}]
 }
 
+# Leaves under one tap, and taps under one trunk buffer, follow each other,
+# so a shift path between leaves mostly shares the clock down to a tap.
+proc group_leaves_by_trunk {leaves} {
+  set keyed {}
+  dict for {leaf group} $leaves {
+    set key {}
+    set net [[[lindex $group 0] findITerm CLK] getNet]
+    for {set level 0} {$level < 3} {incr level} {
+      set driver [clock_driver $net]
+      if {$driver eq ""} break
+      set input [[$driver getInst] findITerm [expr {[string match ICG* [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]]
+      if {$input eq "NULL" || $input eq ""} break
+      set net [$input getNet]
+      if {$net eq "NULL" || $net eq ""} break
+      set key [linsert $key 0 [$net getName]]
+    }
+    dict set keyed $leaf $key
+  }
+  set order {}
+  foreach leaf [dict keys $leaves] {
+    set key [dict get $keyed $leaf]
+    for {set depth 1} {$depth <= [llength $key]} {incr depth} {
+      set prefix [lrange $key 0 $depth-1]
+      if {![dict exists $order $prefix]} { dict set order $prefix [dict size $order] }
+    }
+  }
+  set scored {}
+  foreach leaf [dict keys $leaves] {
+    set key [dict get $keyed $leaf]
+    set rank {}
+    for {set depth 1} {$depth <= [llength $key]} {incr depth} { lappend rank [dict get $order [lrange $key 0 $depth-1]] }
+    lappend scored [list $leaf $rank]
+  }
+  set sorted {}
+  foreach entry [lsort -command compare_ranks $scored] {
+    dict set sorted [lindex $entry 0] [dict get $leaves [lindex $entry 0]]
+  }
+  return $sorted
+}
+
+proc compare_ranks {a b} {
+  foreach x [lindex $a 1] y [lindex $b 1] {
+    if {$x eq "" || $y eq ""} { return [expr {$x eq "" ? -1 : 1}] }
+    if {$x != $y} { return [expr {$x < $y ? -1 : 1}] }
+  }
+  return 0
+}
+
 proc order_leaves {leaves means registers} {
+  if {[info exists ::clock_trunk] && $::clock_trunk} { set leaves [group_leaves_by_trunk $leaves] }
   set scored {}
   dict for {leaf group} $leaves { lappend scored [list $leaf [leaf_offset $group $means $registers]] }
   set scored [lsort -real -index 1 $scored]

@@ -1,3 +1,38 @@
+# CLOCK TRUNK
+# With the trunk on, clk is built by script to a fixed depth and the tree
+# builder builds ring_clk alone. It stays off until its layout has passed the
+# project's own equivalence check and met the clock targets (run record of
+# the designed clock trunk).
+set clock_trunk 0
+set trunk_entry_buffer BUFx24_ASAP7_75t_SL
+# By level above the gates, taps first.
+set trunk_level_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set trunk_tap_size 16
+set trunk_gate_buffer BUFx6f_ASAP7_75t_L
+set trunk_leaf_size 24
+set trunk_leaf_span 25
+set trunk_min_channel 10.0
+set macro_clock_level 2
+set trunk_memory_buffer BUFx16f_ASAP7_75t_SL
+set macro_clock_buffer_gap 1.5
+# Taps and gates are resized along these ladders, slowest first, until their
+# registers lie within the tolerance of the mean (ps).
+set trunk_ladders {
+  {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+}
+set trunk_balance_rounds 8
+set trunk_balance_tolerance 5
+set trunk_balance_quantile 0.7
+set trunk_balance_top 3
+# Port registers aim this far from the mean (ps), inside the
+# specification's window of -30 to +15 ps.
+set trunk_input_port_offset -15
+set trunk_output_port_offset -8
+# Gate cell by the registers it drives, each 2 um of wire counted as one.
+set trunk_gate_sizes {12 ICGx2_ASAP7_75t_L 20 ICGx3_ASAP7_75t_L 30 ICGx4_ASAP7_75t_L 1000 ICGx5_ASAP7_75t_L}
+
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L

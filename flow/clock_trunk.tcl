@@ -1,0 +1,453 @@
+# CLOCK TRUNK
+# Every clk register sits the same number of stages below the port: an
+# entry buffer, the levels of the quarter tree down to a tap, and its clock
+# gate or, on no gate, a gate buffer.
+
+proc pin_name {iterm} {
+  return "[timer_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+}
+
+proc iterm_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [um [$box xCenter]] [um [$box yCenter]]]
+}
+
+# Splits {pin x y} items at the median of their wider side until no group
+# holds more than size items or spans more than span um, so groups stay
+# compact and within a factor of two in count.
+proc bisect {items size span} {
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= 1 || ([llength $items] <= $size && $width + $height <= $span)} {
+    return [list $items]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 $half-1] $size $span] [bisect [lrange $sorted $half end] $size $span]]
+}
+
+# A point just outside the macro edge that carries the pin.
+proc outside_pin {iterm gap} {
+  set pin [$iterm getBBox]
+  set macro [[$iterm getInst] getBBox]
+  set x [um [$pin xCenter]]
+  set y [um [$pin yCenter]]
+  set sides [list \
+    [list [expr {$x - [um [$macro xMin]]}] [expr {[um [$macro xMin]] - $gap}] $y] \
+    [list [expr {[um [$macro xMax]] - $x}] [expr {[um [$macro xMax]] + $gap}] $y] \
+    [list [expr {$y - [um [$macro yMin]]}] $x [expr {[um [$macro yMin]] - $gap}]] \
+    [list [expr {[um [$macro yMax]] - $y}] $x [expr {[um [$macro yMax]] + $gap}]]]
+  return [lrange [lindex [lsort -real -index 0 $sides] 0] 1 2]
+}
+
+proc centroid {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 1]}]
+    set y [expr {$y + [lindex $item 2]}]
+  }
+  set count [llength $items]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Inserts a buffer ahead of the given pins, which must share one net, and
+# returns its input pin as an item at its location.
+proc drive_pins {master items name {location ""}} {
+  if {$location eq ""} { set location [centroid $items] }
+  set pins [get_pins [lmap item $items { pin_name [lindex $item 0] }]]
+  insert_buffer -buffer_cell $master -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
+  set driver [[clock_driver [[lindex $items 0 0] getNet]] getInst]
+  [[$driver findITerm Y] getNet] setSigType CLOCK
+  return [list [$driver findITerm A] {*}$location]
+}
+
+# FLOORPLAN BY QUERY
+# Bank channels are the gaps between the bank memories' columns.
+proc bank_channels {bank_macro min_channel} {
+  set columns {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne $bank_macro} continue
+    set box [$inst getBBox]
+    lappend columns [list [um [$box xMin]] [um [$box xMax]]]
+  }
+  set channels {}
+  set reach -inf
+  foreach column [lsort -real -index 0 -unique $columns] {
+    lassign $column left right
+    if {$reach > -inf && $left - $reach >= $min_channel} { lappend channels [expr {($reach + $left) / 2.0}] }
+    set reach [expr {max($reach, $right)}]
+  }
+  return $channels
+}
+
+# SINKS
+# The clk loads by kind: clock gates, registers on no gate and memories.
+proc trunk_sinks {root_net} {
+  set gates {}
+  set registers {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      lappend gates [list $iterm {*}[iterm_location $iterm]]
+    } elseif {[$master isSequential]} {
+      lappend registers [list $iterm {*}[iterm_location $iterm]]
+    } else {
+      error "clock trunk: unexpected load [pin_name $iterm] on [$root_net getName]"
+    }
+  }
+  return [list $gates $registers]
+}
+
+proc nearest {points x y} {
+  set best ""
+  set best_distance inf
+  foreach point $points {
+    lassign $point key px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best_distance} {
+      set best $key
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# GATE COPIES
+# A gate whose registers lie far apart gets a copy for each compact group of
+# them, with the same enable and test inputs. One gate net across the die
+# would need a tree of its own below the gate, and the gates' trees would
+# then differ in depth.
+proc copy_gates {gates size span} {
+  set copies {}
+  foreach gate $gates {
+    set inst [[lindex $gate 0] getInst]
+    set output [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lappend loads [list $iterm {*}[iterm_location $iterm]]
+    }
+    set groups [bisect $loads $size $span]
+    place_at $inst [centroid [lindex $groups 0]]
+    set pin [$inst findITerm CLK]
+    lappend copies [list $pin {*}[iterm_location $pin]]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      set copy [odb::dbInst_create [block] [$inst getMaster] "[$inst getName]_copy$index"]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isOutputSignal]} continue
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+      }
+      set net [odb::dbNet_create [block] "[$output getName]_copy$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach item $group {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $net
+      }
+      place_at $copy [centroid $group]
+      set pin [$copy findITerm CLK]
+      lappend copies [list $pin {*}[iterm_location $pin]]
+    }
+  }
+  puts "Clock trunk: [llength $gates] gates, [expr {[llength $copies] - [llength $gates]}] copies"
+  return $copies
+}
+
+proc place_at {inst location} {
+  lassign $location x y
+  $inst setLocation [to_dbu $x] [to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+# REGISTERS ON NO GATE
+# They get a gate buffer for each compact group, in a gate's place.
+proc buffer_ungated {registers} {
+  set buffers {}
+  foreach group [bisect $registers $::trunk_leaf_size $::trunk_leaf_span] {
+    lappend buffers [drive_pins $::trunk_gate_buffer $group clkgate]
+  }
+  puts "Clock trunk: [llength $registers] registers on no gate under [llength $buffers] gate buffers"
+  return $buffers
+}
+
+# Each gate is sized for the registers it drives and the wire to them,
+# counted as registers of 2 um each.
+proc size_gates {gates} {
+  foreach gate $gates {
+    set inst [[lindex $gate 0] getInst]
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads [list $iterm {*}[iterm_location $iterm]] }
+    }
+    lappend loads [list "" {*}[iterm_location [$inst findITerm GCLK]]]
+    set xs [lmap item $loads { lindex $item 1 }]
+    set ys [lmap item $loads { lindex $item 2 }]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set weight [expr {[llength $loads] - 1 + $span / 2.0}]
+    foreach {limit master} $::trunk_gate_sizes {
+      if {$weight <= $limit} break
+    }
+    # Gates are under dont_use for the repair steps, not for this.
+    if {[[$inst getMaster] getName] ne $master} {
+      suppress_message LPN 157
+      replace_cell [timer_name $inst] $master
+      unsuppress_message LPN 157
+    }
+  }
+}
+
+# Halves a group at the median of its wider side, twice.
+proc quarters {items} {
+  set parts {}
+  foreach half [halves $items] {
+    lappend parts {*}[halves $half]
+  }
+  return [lmap part $parts { if {[llength $part]} { set part } else { continue } }]
+}
+
+proc halves {items} {
+  if {[llength $items] < 2} { return [list $items] }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+}
+
+# A tree of quarters: every sink sits below the same number of buffers,
+# each placed amid the sinks below it, so the wire to its loads halves at
+# every level. Level 0 drives the gates.
+proc quarter_tree {items level} {
+  set master [lindex $::trunk_level_buffers $level]
+  if {$level == 0} {
+    set input [drive_pins $master $items clktap]
+    dict lappend ::trunk_levels 0 $input
+    return $input
+  }
+  set inputs {}
+  foreach part [quarters $items] {
+    lappend inputs [quarter_tree $part [expr {$level - 1}]]
+  }
+  set input [drive_pins $master $inputs clktrunk$level]
+  dict lappend ::trunk_levels $level $input
+  return $input
+}
+
+# TRUNK
+proc build_clock_trunk {root_net memories} {
+  lassign [trunk_sinks $root_net] gates registers
+  set gates [copy_gates $gates $::trunk_leaf_size $::trunk_leaf_span]
+  size_gates $gates
+  set sinks [concat $gates [buffer_ungated $registers]]
+
+  # Levels enough that no tap drives more than its share of gates.
+  set levels 0
+  while {[llength $sinks] > $::trunk_tap_size * (4 ** $levels)} { incr levels }
+  set ::trunk_levels {}
+  set top [quarter_tree $sinks $levels]
+
+  # Memories hang on the nets two levels above the taps, each on a buffer
+  # of its own just outside the memory's edge at its clock pin, since 25 fF
+  # at the end of a long wire would make the memory late.
+  set hangers {}
+  foreach input [dict get $::trunk_levels $::macro_clock_level] {
+    set net [[[[lindex $input 0] getInst] findITerm Y] getNet]
+    lappend hangers [list [$net getName] {*}[lrange $input 1 2]]
+  }
+  foreach inst $memories {
+    set pin [$inst findITerm clk]
+    set location [outside_pin $pin $::macro_clock_buffer_gap]
+    $pin connect [[block] findNet [nearest $hangers {*}$location]]
+    drive_pins $::trunk_memory_buffer [list [list $pin {*}$location]] clkmem $location
+  }
+
+  # The port's wire to the top of the trunk starts at a buffer at the foot
+  # of the channel nearest the port, since the memories fill the edge there.
+  set channels [bank_channels $::range_macro $::trunk_min_channel]
+  set south_edge [um [[[block] getCoreArea] yMin]]
+  set port [lindex [[[block] findBTerm clk] getBPins] 0]
+  set port_x [um [[$port getBBox] xCenter]]
+  set entry_x [lindex [lsort -real -command [list closer_to $port_x] $channels] 0]
+  drive_pins $::trunk_entry_buffer [list $top] clkentry [list $entry_x [expr {$south_edge + 1.0}]]
+  puts "Clock trunk: [llength $sinks] gates and gate buffers under $levels levels of quarters,\
+    [llength [dict get $::trunk_levels 0]] taps, [llength $memories] memories on level $::macro_clock_level"
+}
+
+proc closer_to {target a b} {
+  expr {abs($a - $target) < abs($b - $target) ? -1 : 1}
+}
+
+# BALANCE
+# Sizing steps bring the registers below each trunk level, then below each
+# gate, to a common target, read on the slow corner's late edges on
+# estimates. Levels above the balanced ones keep their full size: slowed
+# there, a long trunk net's slew grew and routing read it later still.
+# The target sits high in the spread of the gates' means, since
+# the far corners of the die are late at full size and only the near ones
+# can be slowed.
+proc gate_registers {} {
+  set groups {}
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set output [$inst findITerm GCLK]
+    } elseif {[string match clkgate* [$inst getName]]} {
+      set output [$inst findITerm Y]
+    } else {
+      continue
+    }
+    set pins {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isOutputSignal]} { lappend pins [get_pins [pin_name $iterm]] }
+    }
+    dict set groups [$inst getName] $pins
+  }
+  return $groups
+}
+
+# The gates below each trunk buffer, by level, taps at level 0.
+proc trunk_gates {} {
+  set below {}
+  dict for {level inputs} $::trunk_levels {
+    foreach input $inputs {
+      set inst [[lindex $input 0] getInst]
+      dict set below $level [$inst getName] [gates_below $inst]
+    }
+  }
+  return $below
+}
+
+proc gates_below {inst} {
+  set gates {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match clktap* [$load getName]] || [string match clktrunk* [$load getName]]} {
+      lappend gates {*}[gates_below $load]
+    } elseif {[string match ICG* [[$load getMaster] getName]] || [string match clkgate* [$load getName]]} {
+      lappend gates [$load getName]
+    }
+  }
+  return $gates
+}
+
+# Gates whose registers take an input port aim early by the input offset,
+# since the inputs' hold is budgeted from the mean, and those that drive an
+# output port by the output offset, since routing moved such gates by up to
+# 20 ps from the estimates.
+proc gate_targets {groups} {
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_name $port]
+    if {[string match scan_* $name] || [string match *rst_n $name] || [llength [get_clocks -quiet $name]]} continue
+    lappend inputs $port
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_name $port]]} { lappend outputs $port }
+  }
+  set offsets {}
+  foreach cell [get_fanin -to $outputs -startpoints_only -only_cells] {
+    dict set offsets [get_full_name $cell] $::trunk_output_port_offset
+  }
+  foreach cell [get_fanout -from $inputs -endpoints_only -only_cells] {
+    dict set offsets [get_full_name $cell] $::trunk_input_port_offset
+  }
+  set targets {}
+  dict for {gate pins} $groups {
+    set offset 0.0
+    foreach pin $pins {
+      set name [get_full_name [$pin instance]]
+      if {[dict exists $offsets $name]} { set offset [expr {min($offset, [dict get $offsets $name])}] }
+    }
+    dict set targets $gate $offset
+  }
+  return $targets
+}
+
+proc mean_of {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc group_means {groups} {
+  set means {}
+  dict for {name pins} $groups {
+    set times {}
+    foreach pin $pins { lappend times [get_property $pin arrival_max_rise] }
+    dict set means $name [mean_of $times]
+  }
+  return $means
+}
+
+# One step along the cell's ladder, or none at either end. A cell never
+# steps back, since neighbours on one net pulled each other to and fro.
+proc step_cell {inst direction} {
+  set name [$inst getName]
+  if {[dict exists $::trunk_steps $name] && [dict get $::trunk_steps $name] != $direction} { return 0 }
+  dict set ::trunk_steps $name $direction
+  set master [[$inst getMaster] getName]
+  foreach ladder $::trunk_ladders {
+    set index [lsearch -exact $ladder $master]
+    if {$index < 0} continue
+    set next [lindex $ladder [expr {$index + $direction}]]
+    if {$next eq "" || $index + $direction < 0} { return 0 }
+    suppress_message LPN 157
+    replace_cell [timer_name $inst] $next
+    unsuppress_message LPN 157
+    return 1
+  }
+  return 0
+}
+
+proc balance_trunk {rounds tolerance top} {
+  set ::trunk_steps {}
+  set groups [gate_registers]
+  set offsets [gate_targets $groups]
+  set below [trunk_gates]
+  set levels [lsort -integer -decreasing [dict keys $below]]
+  set levels [lmap level $levels { if {$level > $top} continue; set level }]
+  foreach level [concat $levels gate] {
+    for {set round 0} {$round < $rounds} {incr round} {
+      estimate_parasitics -placement
+      set means [group_means $groups]
+      # The target is set once a level, or slowed cells would raise it.
+      if {$round == 0} {
+        set sorted [lsort -real [dict values $means]]
+        set target [lindex $sorted [expr {int([llength $sorted] * $::trunk_balance_quantile)}]]
+      }
+      set errors {}
+      dict for {gate mean} $means {
+        dict set errors $gate [expr {$mean - $target - [dict get $offsets $gate]}]
+      }
+      set steps 0
+      if {$level eq "gate"} {
+        set cells $errors
+      } else {
+        set cells {}
+        dict for {name gates} [dict get $below $level] {
+          dict set cells $name [mean_of [lmap gate $gates { dict get $errors $gate }]]
+        }
+      }
+      dict for {name error} $cells {
+        if {abs($error) > $tolerance} {
+          incr steps [step_cell [[block] findInst $name] [expr {$error > 0 ? 1 : -1}]]
+        }
+      }
+      set spread [lsort -real [dict values $errors]]
+      puts [format "Clock trunk: level %s round %d, gates %+.1f to %+.1f ps from their targets at %.1f, %d cells resized" \
+        $level $round [lindex $spread 0] [lindex $spread end] $target $steps]
+      if {$steps == 0} break
+    }
+  }
+}
