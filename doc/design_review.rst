@@ -8,7 +8,7 @@ timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Only faults that could be shown with a failing case are
 kept. DR-1 to DR-13 come from the first review of the plan, DR-14 to DR-19 from a
 second review of the revised plan, DR-20 to DR-27 were found while the
-specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, DR-30 from the first routed runs, DR-31 to DR-35 from the whole sign-off run and the closure work after it, and DR-36 to DR-44 from the gate-level maint run and the mutants that survived it. The fixes are part of the Ratnapura-PTW specification
+specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, DR-30 from the first routed runs, DR-31 to DR-35 from the whole sign-off run and the closure work after it, DR-36 to DR-44 from the gate-level maint run and the mutants that survived it, and DR-45 to DR-49 from reading the release 1.0 layout and its reports. The fixes are part of the Ratnapura-PTW specification
 and the interface specification. A later change to the architecture gets the
 same review.
 
@@ -576,6 +576,60 @@ variant named beside a model is one that brings the fault back and must fail.
        and the last walk must make six reads every time.
      - ring (the mutant makes 7 reads after neighbour 1);
        ``tests/cases/bench_bad`` case walk_cache_set
+   * - DR-45
+     - moderate
+     - The own clock report ran on placement estimates in ``make signoff``
+       and gave figures without a verdict, while the README said every own
+       check passed with two Clock targets rows missed.
+     - The report reads the routed block's extraction (a missing one fails),
+       one corner a session, and fails on any missed row. Skew is now the
+       largest arrival difference between clk registers that exchange data,
+       as the Clock targets table words it: 51.3 ps on release 1.0, where the
+       sign-off's 68.9 ps is the spread over every register.
+     - ``make clock-report`` fails on release 1.0 (insertion 447.4 ps, port
+       window +35.7 ps); ``layout-checks-bad`` case clock
+   * - DR-46
+     - moderate
+     - Routing moved the lookup port 5 response gate 26 ps later than the
+       tree stage read it (+38.1 ps at SS against -30 to +15 ps), and nothing
+       after the tree corrected it.
+     - Not fixed. The designed trunk aims port gates 8 to 15 ps early but
+       still left them at up to +34.9 ps, since routing moves the upper
+       trunk's groups against the estimates; a balance on extracted wires
+       was tried and dropped (run record of the designed clock trunk).
+     - ``make clock-report`` row port_window; ``signoff/pending``
+       clock-report
+   * - DR-47
+     - moderate
+     - Memory-input hold cells rose from 104 to 739 when each memory got a
+       clock buffer of its own. The buffers stood beside the driver of the
+       hung net, up to 99 um from the memory, so 25 fF at the end of that
+       wire made the memory 83 ps late on estimates at FF (bank 0 memory 0,
+       189 ps slew); the routed wire took 39 ps and the cells were mostly not
+       needed there (9 of 722 pins short without them).
+     - In the designed trunk each memory's buffer stands 1.5 um outside the
+       memory's edge at its clock pin: memory-input cells 80 to 175 on the
+       trunk runs. With the trunk off the builder's placement stands.
+     - ``make hold-report`` class memory inputs
+   * - DR-48
+     - minor
+     - Global route leaves gcell edges in the router's 10% reserve beside the
+       walk cache's west macros, at the north bank channels' macro edges and
+       in the north strip.
+     - Not fixed: 25 edges on release 1.0, 15 to 22 on the trunk runs with a
+       third of the hold cells. Earlier attempts are in the run records of
+       the layer adjustments and the mouth blockages.
+     - flow gate routing; ``signoff/pending`` routing
+   * - DR-49
+     - moderate
+     - The README's setup figure (+10.9 ps) is sign-off's worst functional
+       path, ``scan_in[8]`` under the 450 ps budget of the scan ports, which
+       says nothing of the function's own margin.
+     - ``make margin-report`` times the final layout on the views'
+       extraction by path group, one corner a session: register to register
+       +11.5 ps, input ports +74.8 ps and output ports +61.3 ps at SS, hold
+       +3.5 ps at FF on release 1.0, and fails on a negative group.
+     - ``make margin-report``, ``margin-report-bad``
 
 Checked and found sound in the same reviews: the port, descriptor and request
 bit budgets, the reversible set-index fold, the parity of fixed responses and

@@ -600,8 +600,8 @@ The targets follow from the budgets at the two corners.
      - at least 40 ps
      - the macros' hold is 55 ps after the derate, and the address and enable
        wires give about 15 ps
-   * - insertion delay, SS
-     - as short as the trunk allows
+   * - insertion delay, SS (mean register arrival)
+     - at most 300 ps
      - the 5% derate acts on the part of two registers' clock paths that they
        do not share, so every picosecond of it costs hold at FF
    * - ``ring_clk`` skew
@@ -626,7 +626,19 @@ derate alone takes about 17 ps. Such a path therefore needs a hold cell even
 at no nominal skew, and most hold cells in the block are of this kind. Paths
 behind one gate share its branch and need none. A trunk that reaches every gate
 at one level with half the insertion would take most of these cells away. We
-have not built one, and the builder's trunk stands.
+built one by script (``flow/clock_trunk.tcl``): every gate copied for each
+group of at most 24 registers within 25 um, a tree of quarters of four levels
+down to 256 taps, memories two levels above the taps, and sizing toward a
+common target. On the routed block it took the hold cells from 8,469 to
+3,262 and the mean insertion from 447.4 to 328.8 ps at SS, but skew between
+registers that exchange data rose from 51.3 to 68.7 ps, the port registers
+reached +34.9 ps and the memories came 35.4 ps ahead at FF, because routing
+moved the upper trunk's groups by up to 27 ps against the placement
+estimates on which the tree is balanced. It is off (``clock_trunk 0``) and
+the builder's trunk stands (run record of the designed clock trunk). The
+routed block should carry at most 4,200 hold cells, which ``make
+hold-report`` judges, and the own clock report judges every row of the
+Clock targets table on the routed block's extraction.
 
 .. list-table:: Hold cells by class on the routed block
    :header-rows: 1

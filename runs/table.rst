@@ -51,4 +51,8 @@ slow late edges, 2ec6d22        global route  -139.7    --        -19.2      25 
 slow late edges, 2ec6d22        final         +8.0      0         +8.1       --         0           121,958   82,353
 memory buffers higher (rej.)    global route  --        --        --         23         --          --        82,353
 memory buffers higher (rej.)    final         +0.8      0         +8.1       --         0           --        82,353
+trunk quarters, NDR, 0910d0b    global route  --        --        --         22         --          --        82,353
+trunk quarters, NDR, 0910d0b    final         +0.5      0         +8.0       --         0           --        82,353
+trunk quarters, q70, 0910d0b    global route  --        --        --         16         --          --        82,353
+trunk quarters, q70, 0910d0b    final         +8.0      0         +8.0       --         0           --        82,353
 ==============================  ============  ========  ========  =========  =========  ==========  ========  ===========

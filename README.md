@@ -29,11 +29,18 @@ the white marks on the edges. The routed picture is in
 **Signed off: SIGNOFF PASS** in the whole sign-off run on the layout that
 commit 35ad691 builds (the release run: `make signoff` from a clean checkout,
 record in [runs/2026-12-24-release-run.rst](runs/2026-12-24-release-run.rst),
-figures in `runs/signoff.csv`). Every own check passed in the same run. All
-figures below come from that run unless the row says otherwise. Commits after
-35ad691 change documents and run records, and in `signoff/pending` take out
-the timing-model row, whose check passes, and add a row for the own clock
-targets that the release run misses; the sign-off reads neither key.
+figures in `runs/signoff.csv`). Every own check of that commit passed in the
+same run. All figures below come from that run unless the row says
+otherwise; the rows of `make clock-report`, `make hold-report` and `make
+margin-report` come from runs of those reports at commit db58233 on the same
+layout. Commits after 35ad691 leave the layout as it was: the clock and hold
+reports now judge the specification's Clock targets and the 4,200 hold-cell
+limit on the routed block and fail on that layout, the margin report was
+added, and the designed clock trunk was committed off (commit 0910d0b; the
+clock stage writes a byte-identical DEF with it off). `signoff/pending` lists
+the missed own targets under `clock-report` and `hold-cells`; the sign-off
+reads neither key. A `make signoff` run now ends with own checks failed on
+those two reports.
 
 The RTL last changed at commit bcbe4dd (DR-39 and DR-40 in the review table).
 
@@ -45,7 +52,9 @@ The RTL last changed at commit bcbe4dd (DR-39 and DR-40 in the review table).
 | hold at every corner, 8 ps uncertainty | no negative slack | +20.4 ps at SS, +13.1 ps at TT, +3.5 ps at FF | sign-off `slack` |
 | port registers against the mean clock arrival | within 45 ps | 38.1 ps at SS, 35.5 ps at TT, 33.3 ps at FF (`g_port[5]` response registers), 0 of 1,573 over | sign-off `clocks` |
 | clock slew at register pins | at most 60 ps | 31.6 ps (TT) | sign-off `clocks` |
-| clock skew, `clk` | at most 60 ps at SS (own target, specification's Clock plan) | 68.9 ps (sign-off figure); 72.3 ps in the own clock report on the flow's extraction | sign-off `clocks`, `make clock-report` |
+| clock skew, `clk` | at most 60 ps at SS between registers that exchange data (own target, specification's Clock targets) | 51.3 ps (own clock report, flow's extraction); the sign-off's 68.9 ps is the spread over every register | `make clock-report`, sign-off `clocks` |
+| `clk` mean insertion | at most 300 ps at SS (own target) | 447.4 ps on the flow's extraction, 441.8 ps on the sign-off's: missed | `make clock-report` |
+| memory clock advance, `ring_clk` skew | at least 40 ps at FF; at most 10 ps | 49.2 ps; 6.7 ps | `make clock-report` |
 | gate-level runs of the bench | pass | 22 of 22 (both netlists, four starts each) | sign-off `gatesim` |
 | mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 (survivors 16 and 98, see below) | sign-off `mutants` |
 | coverage | 90% lines and branches | 99.8% lines, 99.5% branches | sign-off `coverage` |
@@ -57,7 +66,8 @@ The RTL last changed at commit bcbe4dd (DR-39 and DR-40 in the review table).
 | power | | 146.3 mW at TT on the workload (memory power 113.1 mW from the typical Liberty, an estimate) | sign-off `power` |
 | SLVT share | at most 32% of cells | 6.2% | `make check-vt` |
 | reserved M7 tracks | no block shape on them | none of 1,796 touched | `make check-tracks`, sign-off `placement` |
-| hold cells after routing | | 8,469 (9,526 on the layout of 2638c03) | `make hold-report` on the same layout |
+| hold cells after routing | at most 4,200 (own target) | 8,469: missed (9,526 on the layout of 2638c03) | `make hold-report` on the same layout |
+| functional margins | no negative slack | register to register +11.5 ps, input ports +74.8 ps, output ports +61.3 ps at SS; hold +3.5 ps at FF (register to register) | `make margin-report` on the same layout |
 | four-state reset, scan shift | pass | pass; 32 of 32 chains shift | own checks |
 | hand-off views | LEF with reserved tracks, timing models, pin order | LEF, pin order, trial route (3,592 links, 0 DRC) and timing models (every port group within tolerance at SS, TT and FF) pass | `make handoff-checks` |
 
@@ -80,13 +90,24 @@ may be open.
   adjustment (none short of a free track), which the flow's gate counts; it
   stands in `signoff/pending` under `routing`. Detailed routing closes with
   no violation, and sign-off's routing check passes.
-- **Clock skew** (`signoff/pending` under `clock-report`) of `clk` is 68.9 ps against the specification's own 60 ps
-  target, and the `g_port[5]` response gate lies 38.1 ps after the mean at SS
-  (own target +15 ps): routing moved it 26 ps from the tree stage's estimate,
-  which the tree stage cannot see. A move on the routed database is not built.
-- **Hold cells**: 8,469 on the routed block, 739 of them on memory inputs
-  (104 before the memories got clock buffers of their own); the cause of that
-  rise is not shown (run record of the memory clock buffers).
+- **Clock targets** (`signoff/pending` under `clock-report`): the own clock
+  report, which now judges the routed block, misses `clk` mean insertion
+  (447.4 ps against 300 ps at SS) and the port window (the `g_port[5]`
+  response gate at +35.7 ps against +15 ps; routing moved it 26 ps from the
+  tree stage's estimate). A move on the routed database is not built.
+- **Hold cells** (`signoff/pending` under `hold-cells`): 8,469 against the
+  4,200 limit, 739 of them on memory inputs, whose cause is now shown: each
+  memory's clock buffer stood beside the hung net's driver, up to 99 um
+  from the memory (DR-47).
+- **Designed clock trunk** (release 1.1 work, not released): built by
+  `flow/clock_trunk.tcl` and committed off. With it on, the routed block
+  took 3,262 hold cells and 328.8 ps of insertion, but skew 68.7 ps, port
+  registers up to +34.9 ps and memories 35.4 ps ahead at FF missed their
+  targets, and the own equivalence check ended inconclusive on its layout
+  while the sign-off's `equiv`, `rtl` and `structure` passed on it (run record
+  of the designed clock trunk). No release run of it was made, so release
+  1.1 is not released and `signoff run signoff/ptw.toml --release` was not
+  run.
 - **Surviving mutants**: 16 (the ring acknowledge's reset value, a latency
   of one ring cycle within the response bound, DR-38) and 98 (equivalent,
   DR-41).
@@ -104,7 +125,7 @@ runs each step. Nothing else is fetched.
 |---|---|
 | `make ci` | the test command: `signoff` on the RTL and testbench (bench, mutants, coverage), the flow at full size through the final database with its gates (overflow, router DRC, setup and hold per mode), the floorplan check and its failing case, the early sign-off check on the placed and the routed database, the equivalence of the routed netlist with the RTL, and the own checks on the routed block with their failing cases |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `final`, `views` | the flow by stage, into `build/flow/`; a stage reruns only when its inputs' content changes; `views` writes the hand-off views into `build/flow/views/` |
-| `make signoff` | rebuilds every stage (about 8 minutes on 8 threads), then runs the whole sign-off with `--record` and every own check, the hand-off checks included (outside CI; about two hours) |
+| `make signoff` | rebuilds every stage, then runs the whole sign-off with `--record` and every own check, the hand-off checks included (outside CI). The release run of 35ad691 took 1 h 52 min with THREADS=8 and SIGNOFF_JOBS=3 (sign-off 87 min); a clean run of 5bb3618 elsewhere took 4 h 37 min (sign-off 3 h 37 min), thread count not recorded |
 | `make own-checks` | the own checks alone, on the last layout, the broken designs that the bench must fail (`bench-bad`) included |
 | `make model` | the Murphi protocol models (outside CI; needs `rumur`) |
 
