@@ -36,7 +36,7 @@ PLACE_FILES = $(FLOW_COMMON) flow/place.tcl flow/settings/place.tcl flow/scan.tc
               $(call PNR_HOOKS,before_place after_place)
 CTS_FILES = $(FLOW_COMMON) flow/cts.tcl flow/clock_trunk.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/eco.tcl flow/scan.tcl \
             $(call PNR_HOOKS,before_cts cts_args after_cts)
-ROUTE_FILES = $(FLOW_COMMON) flow/route.tcl flow/settings/route.tcl flow/eco.tcl \
+ROUTE_FILES = $(FLOW_COMMON) flow/route.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/clock_trunk.tcl flow/eco.tcl \
               $(call PNR_HOOKS,before_route after_detailed_route after_route)
 REPAIR_FILES = $(FLOW_COMMON) flow/repair.tcl flow/settings/route.tcl flow/eco.tcl flow/markers.tcl \
                $(call PNR_HOOKS,after_detailed_route routed_repair)

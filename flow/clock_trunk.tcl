@@ -451,3 +451,171 @@ proc balance_trunk {rounds tolerance top} {
     }
   }
 }
+
+# BALANCE ON THE ROUTED BLOCK
+# Routing moves the trunk's groups against the estimates on which the tree
+# stage balanced them, by up to 27 ps. Here the trunk levels below the
+# top, the taps and then the gates are sized again on the routed block's
+# extraction, each round routed and extracted anew.
+proc trunk_built {} {
+  foreach inst [[block] getInsts] {
+    if {[string match clkentry* [$inst getName]]} { return 1 }
+  }
+  return 0
+}
+
+# The trunk buffers by level, taps at 0. Their names carry a counter after
+# the level's digit.
+proc routed_trunk_levels {} {
+  set levels {}
+  foreach inst [[block] getInsts] {
+    if {[regexp {^clktrunk(\d)\d*$} [$inst getName] -> level]} {
+      dict lappend levels $level [list [$inst findITerm A] 0 0]
+    } elseif {[regexp {^clktap\d*$} [$inst getName]]} {
+      dict lappend levels 0 [list [$inst findITerm A] 0 0]
+    }
+  }
+  return $levels
+}
+
+# The extraction reaches the timer only through a SPEF file.
+proc read_routed_parasitics {spef} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef
+  read_spef $spef
+}
+
+proc balance_routed_trunk {levels rounds tolerance spef} {
+  set ::trunk_steps {}
+  set ::trunk_ladders [lreplace $::trunk_ladders 0 0 [concat $::routed_balance_slower [lindex $::trunk_ladders 0]]]
+  set ::trunk_levels [routed_trunk_levels]
+  set groups [gate_registers]
+  set offsets [gate_targets $groups]
+  set below [trunk_gates]
+  set target ""
+  foreach level $levels {
+    for {set round 0} {$round < $rounds} {incr round} {
+      read_routed_parasitics $spef
+      set means [group_means $groups]
+      if {$target eq ""} {
+        set sorted [lsort -real [dict values $means]]
+        set target [lindex $sorted [expr {min([llength $sorted] - 1, int([llength $sorted] * $::routed_balance_quantile))}]]
+      }
+      set errors {}
+      dict for {gate mean} $means {
+        dict set errors $gate [expr {$mean - $target - [dict get $offsets $gate]}]
+      }
+      if {$level eq "gate"} {
+        set cells $errors
+      } else {
+        set cells {}
+        dict for {name gates} [dict get $below $level] {
+          dict set cells $name [mean_of [lmap gate $gates { dict get $errors $gate }]]
+        }
+      }
+      global_route -start_incremental
+      set steps 0
+      dict for {name error} $cells {
+        # A step moves a cell by about 6 ps; up to three are taken at once.
+        set count [expr {min(3, int(ceil((abs($error) - $tolerance) / 6.0)))}]
+        for {set step 0} {$step < $count} {incr step} {
+          if {![step_cell [[block] findInst $name] [expr {$error > 0 ? 1 : -1}]]} break
+          incr steps
+        }
+      }
+      set spread [lsort -real [dict values $errors]]
+      set count [llength $spread]
+      puts [format "Clock trunk, routed: level %s round %d, gates %+.1f (10%% %+.1f, 90%% %+.1f) to %+.1f ps from their targets at %.1f, %d cells resized" \
+        $level $round [lindex $spread 0] [lindex $spread [expr {$count / 10}]] [lindex $spread [expr {$count * 9 / 10}]] \
+        [lindex $spread end] $target $steps]
+      detailed_placement
+      global_route -end_incremental
+      detailed_route -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer \
+        -output_drc $::drc_report
+      if {$steps == 0} break
+    }
+  }
+  read_routed_parasitics $spef
+  set spread [lsort -real [lmap {gate mean} [group_means $groups] { expr {$mean - $target - [dict get $offsets $gate]} }]]
+  puts [format "Clock trunk, routed: gates %+.1f to %+.1f ps from their targets" [lindex $spread 0] [lindex $spread end]]
+  lift_port_gates $groups
+}
+
+# PORT GATES ON THE ROUTED BLOCK
+# A gate of port registers that stays later than the port window allows
+# at full size, since its whole branch is late, moves onto an earlier tap
+# within reach, or onto its tap's input net, whichever puts its registers
+# nearest the mean while they stay above the window's floor (slow corner,
+# late edges, against the mean; the tap's output arrival stands for the
+# new one).
+proc lift_port_gates {groups} {
+  set edge $::arrival_edge
+  set ::arrival_edge late
+  lassign [register_arrivals] means registers
+  set mean [dict get $means clk]
+  set ports {}
+  foreach name [port_registers] { dict set ports $name 1 }
+  set taps {}
+  foreach inst [[block] getInsts] {
+    if {[regexp {^clktap\d*$} [$inst getName]]} {
+      lassign [iterm_location [$inst findITerm Y]] x y
+      lappend taps [list [[$inst findITerm Y] getNet] $x $y [get_property [get_pins [timer_name $inst]/Y] arrival_max_rise]]
+    }
+  }
+  set moves {}
+  dict for {gate pins} $groups {
+    set offsets {}
+    foreach pin $pins {
+      set name [get_full_name [$pin instance]]
+      if {[dict exists $ports $name] && [dict exists $registers $name]} {
+        lappend offsets [expr {[lindex [dict get $registers $name] 1] - $mean}]
+      }
+    }
+    if {![llength $offsets]} continue
+    set late [tcl::mathfunc::max {*}$offsets]
+    set early [tcl::mathfunc::min {*}$offsets]
+    if {$late <= $::routed_port_lift} continue
+    set inst [[block] findInst $gate]
+    set clock_pin [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set tap [[clock_driver [$clock_pin getNet]] getInst]
+    if {![string match clktap* [$tap getName]]} continue
+    set now [get_property [get_pins [timer_name $tap]/Y] arrival_max_rise]
+    lassign [iterm_location $clock_pin] gx gy
+    set candidates [list [list [[$tap findITerm A] getNet] [get_property [get_pins [timer_name $tap]/A] arrival_max_rise]]]
+    foreach entry $taps {
+      lassign $entry net x y time
+      if {abs($x - $gx) + abs($y - $gy) <= $::routed_port_reach && $time < $now} { lappend candidates [list $net $time] }
+    }
+    set best ""
+    set best_error inf
+    foreach candidate $candidates {
+      lassign $candidate net time
+      set shift [expr {$time - $now}]
+      if {$early + $shift < $::routed_port_floor || $late + $shift > $::routed_port_lift} continue
+      set error [expr {abs(($late + $early) / 2.0 + $shift)}]
+      if {$error < $best_error} {
+        set best $candidate
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      puts [format "Clock trunk, routed: port gate %s stays at %+.1f ps, with no earlier net in reach" [timer_name $inst] $late]
+      continue
+    }
+    lassign $best net time
+    lappend moves [list $clock_pin $net [format "%s from %+.1f to about %+.1f ps, onto %s" [timer_name $inst] $late \
+      [expr {$late + $time - $now}] [$net getName]]]
+  }
+  set ::arrival_edge $edge
+  if {![llength $moves]} return
+  global_route -start_incremental
+  foreach move $moves {
+    lassign $move pin net text
+    $pin disconnect
+    $pin connect $net
+    puts "Clock trunk, routed: port gate $text"
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer \
+    -output_drc $::drc_report
+}

@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir settings route.tcl]
 source [file join $flow_dir eco.tcl]
+source [file join $flow_dir settings cts.tcl]
+source [file join $flow_dir clock_trunk.tcl]
 
 load_design 4_cts
 set ::clock_tree_built 1
@@ -40,6 +42,17 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
   -droute_end_iter $route_iterations -output_drc $drc_report
 set ::drc_report $drc_report
 run_hook after_detailed_route
+
+# CLOCK TRUNK ON THE ROUTED BLOCK
+# The balance reads the extraction back as SPEF, which the timer then
+# keeps; it runs last in this stage so that the repair stage times on its
+# own extraction.
+if {[trunk_built]} {
+  set ::rcx_rules [file join $platform_dir rcx_patterns.rules]
+  balance_routed_trunk $routed_balance_levels $routed_balance_rounds $routed_balance_tolerance \
+    [file join $build_dir 5_route_trunk.spef]
+  run_hook after_detailed_route
+}
 
 # FILL
 filler_placement $fill_cells

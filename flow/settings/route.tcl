@@ -13,3 +13,25 @@ set route_iterations 64
 set repair_setup_margin 0
 set repair_hold_margin 8
 set repair_rounds 3
+
+# CLOCK TRUNK ON THE ROUTED BLOCK
+# Trunk levels 1 and 0 (the taps), then the gates, are sized again on the
+# routed block's extraction, in up to three rounds each, until the mean of
+# each gate's registers lies within the tolerance of the target (ps). The
+# target sits at this quantile of the gates' means: the late ones stand at
+# full size, so the rest are slowed toward them.
+set routed_balance_levels {1 0 gate}
+set routed_balance_rounds 3
+set routed_balance_tolerance 4
+set routed_balance_quantile 0.95
+# Trunk buffers and taps may go this far below the tree stage's ladder,
+# slowest first, since the early taps near the entry were at its foot.
+set routed_balance_slower {BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+# A gate of port registers later than this against the mean (ps, slow
+# corner, late edge) moves onto an earlier tap within the reach (um), or
+# onto its tap's input net, if its registers then stay between the floor
+# and this figure. The specification's window is -30 to +15 ps at the mean
+# edge, and routing moves arrivals after the move by a few ps.
+set routed_port_lift 11
+set routed_port_floor -25
+set routed_port_reach 40
