@@ -44,7 +44,7 @@ FINAL_FILES = $(FLOW_COMMON) flow/final.tcl flow/final_timing.tcl flow/eco.tcl s
               scripts/floorplan_image.py $(SDC_SHIFT) \
               $(call PNR_HOOKS,after_final)
 
-.PHONY: all synth floorplan place cts route repair final views check-floorplan check-floorplan-bad early equivalence clean FORCE
+.PHONY: all synth floorplan place cts route repair final views check-floorplan check-floorplan-bad early equivalence equivalence-bad clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -165,7 +165,7 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 # WHOLE SIGN-OFF
 # Rebuilds every stage that its inputs call for, then runs the sign-off
 # command and the project's own checks. Outside CI, one run at a time.
-OWN_CHECKS = four-state four-state-bad bench-bad scan-shift scan-shift-bad check-vt check-utilization check-tracks \
+OWN_CHECKS = equivalence-bad four-state four-state-bad bench-bad scan-shift scan-shift-bad check-vt check-utilization check-tracks \
              clock-report hold-report hold-report-bad margin-report margin-report-bad layout-checks-bad \
              check-floorplan check-floorplan-bad handoff-checks
 .PHONY: signoff own-checks
@@ -190,6 +190,18 @@ equivalence: $(LAST_DEF)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
 	{ cat $(EQUIV_JOB); echo 'liberty_files:'; for lib in $(KIT_LIBS); do echo "  - '$$lib'"; done; } > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) job.yaml
+
+# The merge of the clock trunk's gate copies must refuse a copy whose
+# enable is not the original's.
+equivalence-bad: $(LAST_DEF)
+	mkdir -p $(EQUIV_DIR)-bad
+	NETLIST_DEF=$(LAST_DEF) BAD_DEF=$(EQUIV_DIR)-bad/bad.def $(OPENROAD) scripts/gate_copy_bad_case.tcl \
+	  > $(EQUIV_DIR)-bad/bad.log 2>&1 || { tail -20 $(EQUIV_DIR)-bad/bad.log; exit 1; }
+	if NETLIST_DEF=$(EQUIV_DIR)-bad/bad.def NETLIST_OUT=$(EQUIV_DIR)-bad/netlist.v $(OPENROAD) scripts/functional_netlist.tcl \
+	  > $(EQUIV_DIR)-bad/netlist.log 2>&1; then echo "gate copy merge passed a bad case"; exit 1; fi
+	grep -q "ENA is not shown to carry the original's signal" $(EQUIV_DIR)-bad/netlist.log \
+	  || { tail -5 $(EQUIV_DIR)-bad/netlist.log; echo "gate copy merge failed for another reason"; exit 1; }
+	@echo "gate copy merge refused the bad case"
 
 clean:
 	rm -rf $(BUILD)

@@ -52,6 +52,7 @@ flow_step routing make route THREADS=$threads
 flow_step early-signoff-routed signoff run signoff/ptw.toml --early build/flow/5_route.def --out build/signoff/ci-early-routed -j 4
 flow_step repair-and-final make final THREADS=$threads
 flow_step equivalence make equivalence THREADS=$threads
+step equivalence-bad-case make equivalence-bad THREADS=$threads
 
 # OWN CHECKS ON THE FINAL BLOCK
 step reserved-tracks make check-tracks LAYOUT_DEF=build/flow/6_final.def THREADS=$threads
