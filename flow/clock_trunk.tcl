@@ -514,13 +514,20 @@ proc balance_routed_trunk {levels rounds tolerance spef} {
         }
       }
       global_route -start_incremental
-      set steps 0
+      set steps [limit_trunk_slews]
       dict for {name error} $cells {
         # A step moves a cell by about 6 ps; up to three are taken at once.
         set count [expr {min(3, int(ceil((abs($error) - $tolerance) / 6.0)))}]
+        set inst [[block] findInst $name]
         for {set step 0} {$step < $count} {incr step} {
-          if {![step_cell [[block] findInst $name] [expr {$error > 0 ? 1 : -1}]]} break
+          if {$error < 0 && ![slower_keeps_slew $inst]} break
+          if {![step_cell $inst [expr {$error > 0 ? 1 : -1}]]} break
           incr steps
+        }
+        # A cell that can go no slower, at the foot of its ladder or at the
+        # slew limit, gets delay buffers ahead of its input.
+        if {$error < 0 && $step < $count && $level ne "gate"} {
+          incr steps [delay_input $inst [expr {min(2, int((-$error - $tolerance) / $::routed_delay_step))}]]
         }
       }
       set spread [lsort -real [dict values $errors]]
@@ -535,10 +542,88 @@ proc balance_routed_trunk {levels rounds tolerance spef} {
       if {$steps == 0} break
     }
   }
-  read_routed_parasitics $spef
+  for {set round 0} {$round < 2 * $rounds} {incr round} {
+    read_routed_parasitics $spef
+    global_route -start_incremental
+    set steps [limit_trunk_slews]
+    if {$steps} {
+      detailed_placement
+      global_route -end_incremental
+      detailed_route -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer \
+        -output_drc $::drc_report
+    } else {
+      global_route -end_incremental
+      break
+    }
+  }
   set spread [lsort -real [lmap {gate mean} [group_means $groups] { expr {$mean - $target - [dict get $offsets $gate]} }]]
   puts [format "Clock trunk, routed: gates %+.1f to %+.1f ps from their targets" [lindex $spread 0] [lindex $spread end]]
   lift_port_gates $groups
+}
+
+# Puts count delay buffers in a chain ahead of a trunk cell's input, beside
+# it; gives the number put in.
+proc delay_input {inst count} {
+  lassign [iterm_location [$inst findITerm A]] x y
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $::routed_delay_buffer -load_pins [get_pins [timer_name $inst]/A] \
+      -location [list $x [expr {$y + 0.27 * ($index + 1)}]] -buffer_name clkdelay -net_name clkdelay_net
+    [[[[clock_driver [[$inst findITerm A] getNet]] getInst] findITerm Y] getNet] setSigType CLOCK
+  }
+  return $count
+}
+
+# The worst clock slew at the loads of a trunk cell's output.
+proc output_slew {inst} {
+  set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+  set slew 0.0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set value [get_property [get_pins [pin_name $iterm]] slew_max_rise]
+    if {[string is double -strict $value]} { set slew [expr {max($slew, $value)}] }
+  }
+  return $slew
+}
+
+# A cell's drive, from the number in its name (BUFx12f 12, ICGx3 3).
+proc drive_of {master} {
+  if {![regexp {x(p?)([0-9]+)} $master -> fraction number]} { return 1.0 }
+  expr {$fraction eq "p" ? 0.5 : double($number)}
+}
+
+# Whether a step down the ladder is foreseen to keep the slew at the cell's
+# loads under the limit, the slew taken to grow as the drive falls.
+proc slower_keeps_slew {inst} {
+  set master [[$inst getMaster] getName]
+  foreach ladder $::trunk_ladders {
+    set index [lsearch -exact $ladder $master]
+    if {$index < 1} continue
+    set ratio [expr {[drive_of $master] / [drive_of [lindex $ladder [expr {$index - 1}]]]}]
+    return [expr {[output_slew $inst] * $ratio <= $::routed_balance_slew_limit}]
+  }
+  return 0
+}
+
+# A gate, gate buffer or tap, whose loads are clock pins, goes one step up
+# its ladder where they see a slew over the limit, and is held from then on
+# but for further steps up; gives the number of cells so moved.
+proc limit_trunk_slews {} {
+  set moved 0
+  set worst 0.0
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![string match ICG* [[$inst getMaster] getName]] && ![regexp {^(clkgate|clktap)\d} $name]} continue
+    set slew [output_slew $inst]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew <= $::routed_balance_slew_limit} continue
+    dict unset ::trunk_steps $name
+    incr moved [step_cell $inst 1]
+    dict set ::trunk_steps $name held
+  }
+  if {$moved} {
+    puts [format "Clock trunk, routed: %d cells a step up for clock slew, which was up to %.1f ps" $moved $worst]
+  }
+  return $moved
 }
 
 # PORT GATES ON THE ROUTED BLOCK
@@ -559,7 +644,8 @@ proc lift_port_gates {groups} {
   foreach inst [[block] getInsts] {
     if {[regexp {^clktap\d*$} [$inst getName]]} {
       lassign [iterm_location [$inst findITerm Y]] x y
-      lappend taps [list [[$inst findITerm Y] getNet] $x $y [get_property [get_pins [timer_name $inst]/Y] arrival_max_rise]]
+      lappend taps [list [[$inst findITerm Y] getNet] $x $y [get_property [get_pins [timer_name $inst]/Y] arrival_max_rise] \
+        [output_slew $inst]]
     }
   }
   set moves {}
@@ -583,8 +669,9 @@ proc lift_port_gates {groups} {
     lassign [iterm_location $clock_pin] gx gy
     set candidates [list [list [[$tap findITerm A] getNet] [get_property [get_pins [timer_name $tap]/A] arrival_max_rise]]]
     foreach entry $taps {
-      lassign $entry net x y time
-      if {abs($x - $gx) + abs($y - $gy) <= $::routed_port_reach && $time < $now} { lappend candidates [list $net $time] }
+      lassign $entry net x y time slew
+      if {abs($x - $gx) + abs($y - $gy) <= $::routed_port_reach && $time < $now \
+          && $slew <= $::routed_balance_slew_limit - 10} { lappend candidates [list $net $time] }
     }
     set best ""
     set best_error inf

@@ -27,6 +27,15 @@ set routed_balance_quantile 0.95
 # Trunk buffers and taps may go this far below the tree stage's ladder,
 # slowest first, since the early taps near the entry were at its foot.
 set routed_balance_slower {BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+# A slowed cell whose loads see more clock slew than this (ps, slow corner,
+# the flow's extraction) goes back up a step. Sign-off's limit is 60 ps at
+# the typical corner, where the routed trunk read 0.72 times the slow
+# corner's slew.
+set routed_balance_slew_limit 75
+# A trunk buffer or tap that can go no slower gets up to two of these ahead
+# of its input, one for each step of delay (ps) that it is early.
+set routed_delay_buffer BUFx2_ASAP7_75t_L
+set routed_delay_step 15
 # A gate of port registers later than this against the mean (ps, slow
 # corner, late edge) moves onto an earlier tap within the reach (um), or
 # onto its tap's input net, if its registers then stay between the floor
