@@ -8,7 +8,7 @@ timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Only faults that could be shown with a failing case are
 kept. DR-1 to DR-13 come from the first review of the plan, DR-14 to DR-19 from a
 second review of the revised plan, DR-20 to DR-27 were found while the
-specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, DR-30 from the first routed runs, DR-31 to DR-35 from the whole sign-off run and the closure work after it, DR-36 to DR-44 from the gate-level maint run and the mutants that survived it, and DR-45 to DR-49 from reading the release 1.0 layout and its reports. The fixes are part of the Ratnapura-PTW specification
+specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, DR-30 from the first routed runs, DR-31 to DR-35 from the whole sign-off run and the closure work after it, DR-36 to DR-44 from the gate-level maint run and the mutants that survived it, DR-45 to DR-49 from reading the release 1.0 layout and its reports, and DR-50 and DR-51 from the designed clock trunk's layouts. The fixes are part of the Ratnapura-PTW specification
 and the interface specification. A later change to the architecture gets the
 same review.
 
@@ -593,12 +593,12 @@ variant named beside a model is one that brings the fault back and must fail.
      - Routing moved the lookup port 5 response gate 26 ps later than the
        tree stage read it (+38.1 ps at SS against -30 to +15 ps), and nothing
        after the tree corrected it.
-     - Not fixed. The designed trunk aims port gates 8 to 15 ps early but
-       still left them at up to +34.9 ps, since routing moves the upper
-       trunk's groups against the estimates; a balance on extracted wires
-       was tried and dropped (run record of the designed clock trunk).
-     - ``make clock-report`` row port_window; ``signoff/pending``
-       clock-report
+     - The designed trunk aims port gates 8 to 15 ps early, is sized again
+       on the routed block's extraction at the end of the route stage, and
+       then moves each gate of port registers still over 11 ps late onto an
+       earlier tap within 40 um, reading the routed extraction (run record
+       of the clock trunk balanced on the routed block).
+     - ``make clock-report`` row port_window
    * - DR-47
      - moderate
      - Memory-input hold cells rose from 104 to 739 when each memory got a
@@ -608,17 +608,19 @@ variant named beside a model is one that brings the fault back and must fail.
        189 ps slew); the routed wire took 39 ps and the cells were mostly not
        needed there (9 of 722 pins short without them).
      - In the designed trunk each memory's buffer stands 1.5 um outside the
-       memory's edge at its clock pin: memory-input cells 80 to 175 on the
-       trunk runs. With the trunk off the builder's placement stands.
+       memory's edge at its clock pin: 112 memory-input cells on the trunk
+       layout of commit ff8d191 (80 to 175 on the trunk runs).
      - ``make hold-report`` class memory inputs
    * - DR-48
      - minor
      - Global route leaves gcell edges in the router's 10% reserve beside the
        walk cache's west macros, at the north bank channels' macro edges and
        in the north strip.
-     - Not fixed: 25 edges on release 1.0, 15 to 22 on the trunk runs with a
-       third of the hold cells. Earlier attempts are in the run records of
-       the layer adjustments and the mouth blockages.
+     - Not fixed: 25 edges on release 1.0, 17 (16 markers) on the trunk
+       layout of commit ff8d191 with 40% of the hold cells, 15 to 24 on the
+       trunk runs. No attempt aimed at these edges in release 1.1; earlier
+       ones are in the run records of the layer adjustments and the mouth
+       blockages.
      - flow gate routing; ``signoff/pending`` routing
    * - DR-49
      - moderate
@@ -630,6 +632,33 @@ variant named beside a model is one that brings the fault back and must fail.
        +11.5 ps, input ports +74.8 ps and output ports +61.3 ps at SS, hold
        +3.5 ps at FF on release 1.0, and fails on a negative group.
      - ``make margin-report``, ``margin-report-bad``
+   * - DR-50
+     - major
+     - The project's equivalence check ended inconclusive on a trunk layout:
+       the trunk's copies of the clock gates have no partner in the RTL, and
+       the repair later buffers, clones and remaps the logic that drives
+       their enables, so 28,434 registers found no partner.
+     - The functional netlist merges each copy back onto its original after
+       showing that its clock, enable and test inputs carry the original's
+       signals: through buffers and inverters of the same parity, through
+       cells of the same function on the same signals, or by the truth table
+       of both cones cut at the nets they share (at most 12 leaves). Anything
+       it cannot show stops the check.
+     - ``make equivalence`` (EQUIVALENT on the trunk layout);
+       ``make equivalence-bad`` moves one copy's enable and must be refused
+   * - DR-51
+     - major
+     - Sizing the trunk down for balance raised clock slew: after the first
+       balance on the routed block 1,812 clock pins read over 60 ps at TT (up
+       to 94.7 ps, taps at BUFx3 driving 16 gates), and the tree stage's own
+       gate sizing had already left 169 over (up to 76 ps). Sign-off's limit
+       is 60 ps at TT.
+     - The routed balance takes a step down only where the slew foreseen at
+       the cell's loads stays under 75 ps at SS on the flow's extraction
+       (0.72 of that at TT on the routed trunk), steps every gate, tap and
+       trunk buffer over it back up, and slows a cell that can go no slower
+       by BUFx2 delay buffers ahead of its input instead.
+     - sign-off ``clocks`` (clock-pin slew at TT)
 
 Checked and found sound in the same reviews: the port, descriptor and request
 bit budgets, the reversible set-index fold, the parity of fixed responses and

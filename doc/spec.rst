@@ -535,47 +535,65 @@ cycles before they are used.
 Clock plan
 ----------
 
-``clk`` enters on the south edge within 10 um of the middle and runs north over
-the south bank row to the root buffer at the south side of the central channel.
-The tree builder then builds a trunk from there into each bank channel, the
-central channel and the north strip, and a branch of its own behind each of
-the 202 clock gates. The gates sit beside their registers, one per pipeline
-stage, per bank and per walk slot, so a branch stays inside one unit. The
-builder balances every register clock pin to a skew bound of 30 ps. It groups
-the sinks in clusters of at most 32 within 50 um and uses BUFx4, BUFx8 and
-BUFx12f buffers under a BUFx24 root. Clock wires are estimated on M5 while the
-tree is built and are routed on M5 and M6.
+``clk`` enters on the south edge within 10 um of the middle. From there a
+trunk built by script (``flow/clock_trunk.tcl``, run records of the designed
+clock trunk and of the clock trunk balanced on the routed block) puts every
+``clk`` register the same number of stages below the port: an entry buffer,
+five levels of trunk buffers down to a tap, and the register's clock gate, or
+a gate buffer where the register has no gate. The script finds what it needs
+by query: the clock gates and registers on the port's net, the memories by
+their masters, and the bank channels as the gaps between the bank memories'
+columns. The tree builder builds only ``ring_clk``.
 
-Three steps after the builder place the clock where the data flow needs it.
-
-- The memories' clock pins are taken off before the tree is built, because the
-  builder would otherwise give them a trunk far from their registers'
-  branches. Afterwards each memory is hung on the clock net of the nearest
-  clock gate, ahead of the gate and its branch, through a BUFx12f of its own
-  placed beside that net's driver. A memory's clock pin takes 25 fF, and hung
-  straight on a tree net two of them took its slew to 113 ps at SS and every
-  branch below it up to 70 ps late (run record of the memory clock buffers).
-  On the layout of commit 2ec6d22 the memories' edges come 86 ps before the
-  registers' mean at SS and 49 ps at FF (means over the 36 memories, own clock
-  report on the flow's extraction). This pays most of the memories' 50 ps hold on
-  the 8,448 range-macro inputs without delay cells, and it gives the read
-  data the same time on top.
-- The port budgets count from the mean register arrival of the port's clock,
-  and sign-off allows a port register 45 ps from that mean. Each clock gate
-  whose registers take an input port or drive an output port is moved up its
-  tree, one buffer at a time on new estimates, while its registers lie more
-  than 15 ps after a point 5 ps ahead of the mean, and a step that would take
-  them more than 25 ps ahead is taken back. Where one buffer is too far, the
-  gate moves to the nearest ungated net of the tree that comes early by what
-  it must gain. The offsets are read on the slow corner's late edges, since
-  the slow corner binds; midpoints over both corners had read about 0.6 of the
-  routed slow offsets. Registers of a port on no gate move the same way on
-  their own. A move is undone when the new net's slew passes 60 ps at the slow
-  corner on estimates, or when it shifts the arrival at any other load of that
-  net by more than 2 ps, so that no net fills up with far registers and no
-  branch below a trunk net is delayed. The step lists each group that it
-  leaves outside the window.
-- Each scan chain is restitched leaf by leaf (Test), and it starts and ends on
+- **Gates.** A clock gate whose registers lie apart is copied for each
+  compact group of them, at most 24 registers within 25 um (groups halved at
+  the median of their wider side), on the same enable and test nets, and
+  placed amid its group. The 202 gates of the RTL become 3,273 gates and
+  copies; the 2,196 registers on no gate get 243 gate buffers (BUFx6f) the
+  same way. Each gate is sized for its registers and the wire to them, from
+  ICGx2 to ICGx5, so it drives its group without a buffer below it.
+- **Trunk.** The 3,516 gates and gate buffers are split into quarters at
+  the medians of their spread, four times over, down to 256 taps of at most
+  16 gates. Each trunk buffer stands at the centroid of the inputs below it:
+  BUFx12f taps, BUFx16f on levels 1 and 2, BUFx24 on levels 3 and 4. The
+  entry buffer (BUFx24) stands at the foot of the bank channel nearest the
+  port, just inside the south edge, since the south row's memories fill the
+  edge there, and drives the wire north to level 4 near the middle of the
+  die. Wire lengths are not matched: from the entry to a tap the clock runs
+  about 290 um to the taps beside the central channel and about 400 um to
+  those along the north edge, where a quarter's buffers stand at the
+  centroid of loads spread along the edge and the path doubles back.
+- **Memories.** Each memory hangs on the level-2 net nearest its clock pin
+  through a BUFx16f of its own, 1.5 um outside the macro edge at the pin, so
+  that its edge comes two levels before the registers around it and its
+  25 fF load stands at the end of a short wire.
+- **Balance at the tree stage.** On placement estimates, levels 3 to 1, then
+  the taps, then the gates are sized along their ladders (trunk buffers
+  BUFx8 to BUFx24, gates ICGx1 to ICGx5, gate buffers BUFx2 to BUFx12f) until
+  the mean of each gate's registers lies within 5 ps of a target at the 70th
+  percentile of the gates' means. Gates of registers that take an input port
+  aim 15 ps early and those that drive an output port 8 ps early, since the
+  ports' budgets count from the mean.
+- **Balance on the routed block.** Routing moved the trunk's groups by up to
+  27 ps against those estimates. At the end of the route stage, levels 1 and
+  0 and then the gates are sized again on the routed block's extraction,
+  three rounds each, every round routed and extracted anew, toward the 95th
+  percentile of the gates' means, with taps and level-1 buffers allowed down
+  to BUFx3. A step down is taken only where the clock slew that it foresees
+  at the cell's loads stays under 75 ps at SS on the flow's extraction (about
+  54 ps at TT, against sign-off's 60 ps), and a gate, gate buffer or tap
+  whose clock-pin loads then exceed it goes a step up. A tap or level-1
+  buffer that can go no slower, at the foot of its ladder or at the slew
+  limit, gets a BUFx2 delay buffer ahead of its input for each 15 ps that it
+  is early, two at most.
+- **Port registers.** A gate of port registers still more than 11 ps after
+  the mean (late edges at SS) moves onto an earlier tap within 40 um whose
+  slew has room, or onto its tap's input net, whichever brings its registers
+  nearest the mean while they stay above -25 ps. On the routed block the
+  move reads the routed extraction.
+- Each scan chain is restitched leaf by leaf (Test), with the leaves under
+  one tap, and the taps under one trunk buffer, next to each other, so that
+  a shift path mostly shares the clock down to a tap. It starts and ends on
   the two leaves nearest the mean, because ``scan_in`` and ``scan_out`` have
   port budgets too.
 
@@ -608,13 +626,14 @@ The targets follow from the budgets at the two corners.
      - at most 10 ps
      - 166 registers in one spot, and the crossings are bounded, not timed
 
-On the release layout (commit 35ad691) the sign-off reads ``clk`` skew 68.9 ps
-at SS, over the 60 ps target, and the port registers at most 38.1 ps from the
-mean at SS, inside sign-off's 45 ps but outside the -30 to +15 ps target: the
-lookup port 5 response gate, which the tree stage read at +9.9 ps, moved
-26 ps later in routing. The own clock report on the flow's extraction puts the
-memories 49 ps before the registers' mean at FF (mean over the 36, target
-40 ps) and ``ring_clk``'s skew at 7.7 ps.
+On the routed block of commit ff8d191 the own clock report (flow's
+extraction) reads skew between registers that exchange data at 47.7 ps at
+SS, the port registers from -27.1 to +11.0 ps of the mean, the memories
+45.5 ps ahead of the registers' mean at FF (mean over the 36) and
+``ring_clk``'s skew at 8.8 ps, all within their targets; the mean insertion
+is 348.3 ps at SS, over the 300 ps target. On the builder's tree of release
+1.0 (commit 35ad691) the same report read 51.3 ps, -19.0 to +35.7 ps, 49.2 ps,
+6.7 ps and 447.4 ps.
 
 Hold decides the insertion row. A register-to-register path with no logic between
 (a pipeline copy, or a shift path) gets about 26 ps of clock to output at FF.
@@ -625,89 +644,99 @@ registers behind different gates share only the first 80 to 100 ps, and the
 derate alone takes about 17 ps. Such a path therefore needs a hold cell even
 at no nominal skew, and most hold cells in the block are of this kind. Paths
 behind one gate share its branch and need none. A trunk that reaches every gate
-at one level with half the insertion would take most of these cells away. We
-built one by script (``flow/clock_trunk.tcl``): every gate copied for each
-group of at most 24 registers within 25 um, a tree of quarters of four levels
-down to 256 taps, memories two levels above the taps, and sizing toward a
-common target. On the routed block it took the hold cells from 8,469 to
-3,262 and the mean insertion from 447.4 to 328.8 ps at SS, but skew between
-registers that exchange data rose from 51.3 to 68.7 ps, the port registers
-reached +34.9 ps and the memories came 35.4 ps ahead at FF, because routing
-moved the upper trunk's groups by up to 27 ps against the placement
-estimates on which the tree is balanced. It is off (``clock_trunk 0``) and
-the builder's trunk stands (run record of the designed clock trunk). The
-routed block should carry at most 4,200 hold cells, which ``make
-hold-report`` judges, and the own clock report judges every row of the
-Clock targets table on the routed block's extraction.
+at one level with less insertion takes most of these cells away: the trunk
+above puts the clock gate right under the tap, so registers behind one tap
+share all but the last stage, and two taps share the trunk down to the
+level where their quarters part. On the routed block of commit ff8d191 it
+carries 3,514 hold cells against 8,469 on release 1.0. The routed block
+should carry at most 4,200, which ``make hold-report`` judges, and the own
+clock report judges every row of the Clock targets table on the routed
+block's extraction.
+
+The 300 ps insertion row is missed by 48 ps. The registers along the north
+edge and in bank 2 sit below trunk buffers at full size along about 400 um of
+wire, since each quarter's buffer stands at the centroid of its loads and a
+quarter whose loads spread along an edge makes the path double back, and the
+balance brings the other registers toward them. A shorter path to the north
+corners, or faster trunk wires, would be needed; neither was tried (run
+record of the clock trunk balanced on the routed block).
 
 .. list-table:: Hold cells by class on the routed block
    :header-rows: 1
-   :widths: 32 11 11 11 11 24
+   :widths: 30 9 9 9 9 9 25
 
    * - class (what the hold cell's path ends on)
      - first plan
      - clock plan
      - slew limits
-     - present
+     - release 1.0
+     - trunk
      - cause
    * - data pins of registers inside the units
      - 4,099
      - 3,389
      - 4,389
      - 3,553
+     - 1,045
      - derate on the unshared clock path
    * - scan inputs, where a chain changes clock leaf
      - 2,628
      - 2,339
      - 2,120
      - 2,188
+     - 443
      - as above
    * - lookup request registers
      - 1,066
      - 615
      - 762
      - 933
+     - 970
      - input delay of 0 against the mean at the minimum
    * - read-link and maintenance-link registers
      - 641
      - 694
      - 628
      - 680
+     - 722
      - as above
    * - memory inputs
      - 528
      - 115
      - 104
      - 739
-     - not shown; more advance took more cells (run record of the memory clock
-       buffers)
+     - 112
+     - on release 1.0 each memory's clock buffer stood beside the hung net's
+       driver, up to 99 um from the memory (DR-47); the trunk puts it at the
+       memory's clock pin
    * - logic inputs, ring registers and others
      - 296
      - 293
      - 1,523
      - 376
+     - 222
      - as the first row
    * - all
      - 9,258
      - 7,445
      - 9,526
      - 8,469
+     - 3,514
      -
 
 The first plan column counts the routed block of the outline 347.976 x
 248.400 um (commit 2db1dcc), with clusters of 24 within 40 um and no moves after
 the builder. The clock plan column counts the routed block at 62% of commit
 4c65a28, the slew limits column that of commit 2638c03, with the RTL of DR-39
-and DR-40 and the slew and shift limits on the port moves, and the present
-column that of commit 2ec6d22, where each memory has a clock buffer of its
-own. All four come from ``make hold-report``. On the layout of 2638c03 the
-tree stage added 6,230 cells and the repair on extracted wires about 3,300
-more; two memories hung straight on tree nets had slowed the branches below
-them. With the memories on buffers of their own the tree stage adds 8,005 and
-the routed repair about 460. The memory inputs take 635 more, and the cause
-is not shown: hanging each memory's buffer one level higher gave the memories
-30 ps more advance at SS and took 1,392 cells there (run record of the memory
-clock buffers).
+and DR-40 and the slew and shift limits on the port moves, the release 1.0
+column that of commit 2ec6d22 (the layout of release 1.0), where each memory
+has a clock buffer of its own, and the trunk column that of commit ff8d191,
+the designed trunk above. All five come from ``make hold-report``. On the
+layout of 2638c03 the tree stage added 6,230 cells and the repair on
+extracted wires about 3,300 more; two memories hung straight on tree nets had
+slowed the branches below them. On release 1.0 the tree stage added 8,005
+and the routed repair about 460. The port classes keep their counts on the
+trunk, since their budgets, not the clock paths, decide them.
 
 ``ring_clk`` enters on the west edge at the central channel and feeds a small
 tree of its own at the west end. The insertion delay of both trees and the port
