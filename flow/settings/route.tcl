@@ -11,7 +11,10 @@ set route_iterations 64
 
 # REPAIR ON THE ROUTED DATABASE
 set repair_setup_margin 0
-set repair_hold_margin 8
+# Hold is repaired to 10 ps on the flow's extraction: on the trunk layout
+# of commit ff8d191 a scan input path read +8.0 ps there and -0.7 ps at FF
+# on the sign-off's, whose port nets carry more capacitance.
+set repair_hold_margin 10
 set repair_rounds 3
 
 # CLOCK TRUNK ON THE ROUTED BLOCK
