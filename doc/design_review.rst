@@ -8,7 +8,7 @@ timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Only faults that could be shown with a failing case are
 kept. DR-1 to DR-13 come from the first review of the plan, DR-14 to DR-19 from a
 second review of the revised plan, DR-20 to DR-27 were found while the
-specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, DR-30 from the first routed runs, DR-31 to DR-35 from the whole sign-off run and the closure work after it, DR-36 to DR-44 from the gate-level maint run and the mutants that survived it, DR-45 to DR-49 from reading the release 1.0 layout and its reports, and DR-50 and DR-51 from the designed clock trunk's layouts. The fixes are part of the Ratnapura-PTW specification
+specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, DR-30 from the first routed runs, DR-31 to DR-35 from the whole sign-off run and the closure work after it, DR-36 to DR-44 from the gate-level maint run and the mutants that survived it, DR-45 to DR-49 from reading the release 1.0 layout and its reports, and DR-50 to DR-52 from the designed clock trunk's layouts. The fixes are part of the Ratnapura-PTW specification
 and the interface specification. A later change to the architecture gets the
 same review.
 
@@ -659,6 +659,16 @@ variant named beside a model is one that brings the fault back and must fail.
        trunk buffer over it back up, and slows a cell that can go no slower
        by BUFx2 delay buffers ahead of its input instead.
      - sign-off ``clocks`` (clock-pin slew at TT)
+   * - DR-52
+     - major
+     - The sign-off of the trunk layout of commit ff8d191 failed hold at FF
+       by 0.7 ps on one endpoint, ``scan_in[4]`` to a bank 7 scan input, in
+       both modes; the flow's extraction had read it at +8.0 ps, the routed
+       repair's margin. The sign-off's extraction gives the port nets more
+       capacitance (integration notes, Using the timing models).
+     - The routed repair aims hold at 10 ps: +7.0 ps at FF in every group of
+       ``make margin-report`` on the views' extraction, 3,844 hold cells.
+     - sign-off ``slack``; ``make margin-report``
 
 Checked and found sound in the same reviews: the port, descriptor and request
 bit budgets, the reversible set-index fold, the parity of fixed responses and

@@ -626,7 +626,7 @@ The targets follow from the budgets at the two corners.
      - at most 10 ps
      - 166 registers in one spot, and the crossings are bounded, not timed
 
-On the routed block of commit ff8d191 the own clock report (flow's
+On the routed block of commit f0d06e6 the own clock report (flow's
 extraction) reads skew between registers that exchange data at 47.7 ps at
 SS, the port registers from -27.1 to +11.0 ps of the mean, the memories
 45.5 ps ahead of the registers' mean at FF (mean over the 36) and
@@ -647,8 +647,8 @@ behind one gate share its branch and need none. A trunk that reaches every gate
 at one level with less insertion takes most of these cells away: the trunk
 above puts the clock gate right under the tap, so registers behind one tap
 share all but the last stage, and two taps share the trunk down to the
-level where their quarters part. On the routed block of commit ff8d191 it
-carries 3,514 hold cells against 8,469 on release 1.0. The routed block
+level where their quarters part. On the routed block of commit f0d06e6 it
+carries 3,844 hold cells against 8,469 on release 1.0. The routed block
 should carry at most 4,200, which ``make hold-report`` judges, and the own
 clock report judges every row of the Clock targets table on the routed
 block's extraction.
@@ -677,21 +677,21 @@ record of the clock trunk balanced on the routed block).
      - 3,389
      - 4,389
      - 3,553
-     - 1,045
+     - 1,217
      - derate on the unshared clock path
    * - scan inputs, where a chain changes clock leaf
      - 2,628
      - 2,339
      - 2,120
      - 2,188
-     - 443
+     - 587
      - as above
    * - lookup request registers
      - 1,066
      - 615
      - 762
      - 933
-     - 970
+     - 975
      - input delay of 0 against the mean at the minimum
    * - read-link and maintenance-link registers
      - 641
@@ -714,14 +714,14 @@ record of the clock trunk balanced on the routed block).
      - 293
      - 1,523
      - 376
-     - 222
+     - 231
      - as the first row
    * - all
      - 9,258
      - 7,445
      - 9,526
      - 8,469
-     - 3,514
+     - 3,844
      -
 
 The first plan column counts the routed block of the outline 347.976 x
@@ -730,12 +730,15 @@ the builder. The clock plan column counts the routed block at 62% of commit
 4c65a28, the slew limits column that of commit 2638c03, with the RTL of DR-39
 and DR-40 and the slew and shift limits on the port moves, the release 1.0
 column that of commit 2ec6d22 (the layout of release 1.0), where each memory
-has a clock buffer of its own, and the trunk column that of commit ff8d191,
+has a clock buffer of its own, and the trunk column that of commit f0d06e6,
 the designed trunk above. All five come from ``make hold-report``. On the
 layout of 2638c03 the tree stage added 6,230 cells and the repair on
 extracted wires about 3,300 more; two memories hung straight on tree nets had
 slowed the branches below them. On release 1.0 the tree stage added 8,005
-and the routed repair about 460. The port classes keep their counts on the
+and the routed repair about 460. On the trunk the routed repair aims hold at
+10 ps on the flow's extraction, since a scan input path that it read at
++8.0 ps missed hold by 0.7 ps at FF on the sign-off's (DR-52); that took 330
+cells more than a margin of 8 ps. The port classes keep their counts on the
 trunk, since their budgets, not the clock paths, decide them.
 
 ``ring_clk`` enters on the west edge at the central channel and feeds a small

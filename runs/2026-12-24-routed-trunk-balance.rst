@@ -113,6 +113,10 @@ their whole path, and the balance brings the rest toward them. The 300 ps row
 would need a shorter path from the entry to the north corners (the quarters'
 buffers stand at their loads' centroids, so a path doubles back where a
 quarter's loads spread along an edge) or faster trunk wires; neither was
-tried. The project's equivalence check proves the trunk layout (gate copies
+tried. The sign-off of that layout then failed hold at FF by 0.7 ps on one
+scan input path, which the flow's extraction read at +8.0 ps; the routed
+repair now aims hold at 10 ps (commit f0d06e6), which leaves the clock
+figures as they were and takes the hold cells to 3,844. The project's
+equivalence check proves the trunk layout (gate copies
 merged back, commit 156a5df). The figures of the released layout are the
 release run's (README).

@@ -55,4 +55,7 @@ trunk quarters, NDR, 0910d0b    global route  --        --        --         22 
 trunk quarters, NDR, 0910d0b    final         +0.5      0         +8.0       --         0           --        82,353
 trunk quarters, q70, 0910d0b    global route  --        --        --         16         --          --        82,353
 trunk quarters, q70, 0910d0b    final         +8.0      0         +8.0       --         0           --        82,353
+trunk routed balance, ff8d191   global route  -188.6    --        -20.9      17         --          --        82,353
+trunk routed balance, ff8d191   final         +9.7      0         +8.0       --         0           126,802   82,353
+hold margin 10 ps, f0d06e6      final         +9.8      0         +10.0      --         0           127,132   82,353
 ==============================  ============  ========  ========  =========  =========  ==========  ========  ===========
