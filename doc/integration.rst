@@ -8,10 +8,11 @@ what it hands over. The ports and their behaviour are in the Ratnapura-PTW
 interface specification, and the floorplan, clocking and power grid in the
 Ratnapura-PTW specification.
 
-Every figure below names the run it comes from: the release run, the whole
-sign-off run on the layout that commit 35ad691 builds, and the views and
-hand-off checks of that run. That run signed the block off (SIGNOFF PASS),
-and every hand-off check passed in it.
+Every figure below names the run it comes from. The clock figures come from
+the whole sign-off run on the layout of commit f0d06e6 (SIGNOFF PASS, release
+1.1 candidate, not released) and the views of that run; the model checks'
+table comes from the release run of release 1.0 (commit 35ad691) unless it
+names f0d06e6.
 
 Hand-off views
 ==============
@@ -58,7 +59,7 @@ budgets count from the mean clock arrival at the block's registers, so the
 cluster top must clock each port's partner registers at the block's clock pin
 arrival plus that mean. This is the one figure that the top balances to.
 
-.. list-table:: Mean register arrival from the clock pin, release run of commit 35ad691
+.. list-table:: Mean register arrival from the clock pin, sign-off run of commit f0d06e6
    :header-rows: 1
    :widths: 16 14 14 14 42
 
@@ -68,26 +69,30 @@ arrival plus that mean. This is the one figure that the top balances to.
      - FF (ps)
      - reference register at SS
    * - ``clk``
-     - 441.8
-     - 338.3
-     - 279.2
-     - ``u_walk.g_context[1].u_context.host_page_q[28]``
+     - 343.1
+     - 270.7
+     - 231.0
+     - ``u_request_xbar.g_bank[7].u_winner.q[22]``
    * - ``ring_clk``
-     - 117.2
-     - 87.0
-     - 69.8
-     - ``u_ring_regs.u_node.header_low[9]``
+     - 104.4
+     - 77.6
+     - 62.7
+     - ``u_ring_regs.u_node.header_low[4]``
+
+On release 1.0 (commit 35ad691) ``clk`` arrived at 441.8, 338.3 and 279.2 ps
+and ``ring_clk`` at 117.2, 87.0 and 69.8 ps: release 1.1's designed clock
+trunk (the specification's Clock plan) is about 100 ps earlier at SS.
 
 The sign-off times a port's budget from its reference register late on both
 sides of a setup check and early on both sides of a hold check. On the layout
-of commit 35ad691 that register's early arrival at SS is 409.3 ps, 7.4% below
-the mean (own timing run on the sign-off's extraction and its constraints as
-timed).
+of commit 35ad691 that register's early arrival at SS was 7.4% below the
+mean (own timing run on the sign-off's extraction and its constraints as
+timed); it was not measured again on the layout of f0d06e6.
 
 The timing models carry the whole tree as clock tree delays. The least one is
-set by the memories, which hang ahead of the clock gates.
+set by the memories, which hang two trunk levels above the taps.
 
-.. list-table:: Clock tree delays in the timing views at zero input slew (ps), views of the release run of commit 35ad691
+.. list-table:: Clock tree delays in the timing views at zero input slew (ps), views of the layout of commit f0d06e6
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -96,13 +101,18 @@ set by the memories, which hang ahead of the clock gates.
      - TT
      - FF
    * - ``clk``
-     - 276.8 to 469.9
-     - 219.1 to 366.2
-     - 186.3 to 308.5
+     - 226.3 to 364.0
+     - 182.9 to 300.4
+     - 159.1 to 269.8
    * - ``ring_clk``
-     - 103.9 to 115.8
-     - 77.6 to 87.4
-     - 62.8 to 71.2
+     - 90.9 to 103.6
+     - 68.0 to 78.7
+     - 55.5 to 64.4
+
+On release 1.0 (commit 35ad691) ``clk`` read 276.8 to 469.9 ps at SS, 219.1 to
+366.2 ps at TT and 186.3 to 308.5 ps at FF: the designed clock trunk of
+release 1.1 (the specification's Clock plan) takes about 100 ps off the
+latest register at SS.
 
 The two clocks are asynchronous. Nothing in the top may relate them, and every
 crossing is inside the block. In shift mode both clocks run at 10 ns.
@@ -287,7 +297,7 @@ spread the block's tree within the same 10% band that the 5% derates make, so
 a model within it shows the top nothing that the sign-off does not already
 allow. The floor covers the port wires.
 
-.. list-table:: Largest model minus flat slack by check over the lookup ports, release run of commit 35ad691 (ps)
+.. list-table:: Largest model minus flat slack by check over the lookup ports, release run of commit 35ad691 (ps); on f0d06e6 the check passed at every corner, figures not copied here
    :header-rows: 1
    :widths: 12 15 15 15 15 14 14
 
