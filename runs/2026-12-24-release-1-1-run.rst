@@ -78,7 +78,7 @@ clock report fails on the ``clk`` mean insertion (348.3 ps against 300 ps at
 SS) and passes skew (47.7 ps), the port window (-27.1 to +11.0 ps), the
 memory advance (45.5 ps at FF) and ``ring_clk`` (8.8 and 6.3 ps). The hold
 report passed (3,844 cells against 4,200), the margin report passed (setup
-+17.4 ps at SS, hold +7.0 ps at FF, functional groups), and the hand-off
++21.5 ps at SS, hold +7.0 ps at FF, functional groups), and the hand-off
 checks passed (pin order, LEF, trial route, timing models at every corner),
 each bad case failing as it must.
 

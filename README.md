@@ -42,8 +42,12 @@ integration (`.ci/run`, flow from synthesis to the final layout, the
 equivalence check and the layout checks) passed 21 of 21 steps on f0d06e6 in
 29 min with 6 threads. Commits after f0d06e6 change documents only.
 
-Every figure below comes from that run unless the row names another;
-release 1.0 (commit 35ad691) is given from its release run.
+Every figure in the release 1.1 column comes from that run: the sign-off's,
+and the own reports' (`make clock-report`, `make hold-report`, `make
+margin-report`) from the own checks of the same `make signoff`; cells
+without fill from its flow's final report. Release 1.0's column gives its
+release run for sign-off figures, and runs of the own reports at commit
+db58233 on the same layout for theirs.
 
 | figure | specification | release 1.0 (35ad691) | release 1.1 (f0d06e6) | run |
 |---|---|---|---|---|
@@ -60,7 +64,7 @@ release 1.0 (commit 35ad691) is given from its release run.
 | power on the workload, TT | | 146.3 mW | 153.5 mW (clock 16.8 mW, memories 113.1 mW from the typical Liberty, an estimate): 7.1 mW more | sign-off `power` |
 | worst setup, SS | no negative slack | +10.9 ps (func), +684.7 ps (shift) | +21.5 ps (func), +550.6 ps (shift) | sign-off `slack` |
 | worst hold | no negative slack | +20.4 ps SS, +13.1 ps TT, +3.5 ps FF | +9.0 ps SS, +10.9 ps TT, +7.0 ps FF | sign-off `slack` |
-| functional margins, SS setup and FF hold | no negative slack | register to register +11.5 ps, inputs +74.8 ps, outputs +61.3 ps; hold +3.5 ps | register to register +17.4 ps, inputs +71.1 ps, outputs +69.1 ps; hold +7.0 ps (registers), scan inputs +7.1 ps | `make margin-report` |
+| functional margins, SS setup and FF hold | no negative slack | register to register +11.5 ps, inputs +74.8 ps, outputs +61.3 ps; hold +3.5 ps | register to register +21.5 ps, inputs +69.9 ps, outputs +70.5 ps; hold +7.0 ps (registers), scan inputs +7.1 ps | `make margin-report` in the same `make signoff` |
 
 Figures of the own reports are on the flow's extraction of the final layout,
 the functional margins on the views' extraction, which is the sign-off's.
