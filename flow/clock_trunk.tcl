@@ -284,6 +284,25 @@ proc build_clock_trunk {root_net memories} {
     [llength [dict get $::trunk_levels 0]] taps, [llength $memories] memories on level $::macro_clock_level"
 }
 
+# WIDE TRUNK WIRES
+# The nets from the entry down to the given level carry the trunk across
+# the die; a non-default rule routes them wide, which cuts their
+# resistance by the width's ratio where the narrow wires spent a quarter
+# of the insertion delay.
+proc widen_trunk_wires {rule widths spacings lowest} {
+  create_ndr -name $rule -width $widths -spacing $spacings
+  set count 0
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![string match clkentry* $name]
+        && !([regexp {^clktrunk(\d)\d*$} $name -> level] && $level >= $lowest)} continue
+    assign_ndr -ndr $rule -net [[[$inst findITerm Y] getNet] getName]
+    incr count
+  }
+  puts "Clock trunk: $count nets on the wide rule $rule"
+  return $count
+}
+
 proc closer_to {target a b} {
   expr {abs($a - $target) < abs($b - $target) ? -1 : 1}
 }

@@ -21,6 +21,9 @@ set macro_clocks [detach_macro_clocks]
 # builds only ring_clk's small tree.
 if {$clock_trunk} {
   build_clock_trunk [[[block] findBTerm clk] getNet] [lmap entry $macro_clocks { lindex $entry 0 }]
+  if {$trunk_wide_level ne ""} {
+    widen_trunk_wires trunk_wide $trunk_wide_widths $trunk_wide_spacings $trunk_wide_level
+  }
   set cts_tool_args [list -clk_nets ring_clk]
 } else {
   set cts_tool_args {}

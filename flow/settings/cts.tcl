@@ -10,6 +10,13 @@ set trunk_gate_buffer BUFx6f_ASAP7_75t_L
 set trunk_leaf_size 24
 set trunk_leaf_span 25
 set trunk_min_channel 10.0
+# Trunk nets driven from this level up, and the entry's, route on a wide
+# rule: 0.12 um on M5 and 0.16 um on M6, five tracks' width from the
+# layers' width tables, keeping 0.072 um to their neighbours as the
+# layers' spacing tables ask of wide wires. Empty: none.
+set trunk_wide_level 2
+set trunk_wide_widths {M5 0.12 M6 0.16}
+set trunk_wide_spacings {M5 0.072 M6 0.072}
 set macro_clock_level 2
 set trunk_memory_buffer BUFx16f_ASAP7_75t_SL
 set macro_clock_buffer_gap 1.5

@@ -26,7 +26,7 @@ set repair_rounds 3
 set routed_balance_levels {1 0 gate}
 set routed_balance_rounds 3
 set routed_balance_tolerance 4
-set routed_balance_quantile 0.95
+set routed_balance_quantile 0.9
 # Trunk buffers and taps may go this far below the tree stage's ladder,
 # slowest first, since the early taps near the entry were at its foot.
 set routed_balance_slower {BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
