@@ -8,7 +8,7 @@ timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Only faults that could be shown with a failing case are
 kept. DR-1 to DR-13 come from the first review of the plan, DR-14 to DR-19 from a
 second review of the revised plan, DR-20 to DR-27 were found while the
-specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, DR-30 from the first routed runs, DR-31 to DR-35 from the whole sign-off run and the closure work after it, DR-36 to DR-44 from the gate-level maint run and the mutants that survived it, DR-45 to DR-49 from reading the release 1.0 layout and its reports, and DR-50 to DR-52 from the designed clock trunk's layouts. The fixes are part of the Ratnapura-PTW specification
+specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, DR-30 from the first routed runs, DR-31 to DR-35 from the whole sign-off run and the closure work after it, DR-36 to DR-44 from the gate-level maint run and the mutants that survived it, DR-45 to DR-49 from reading the release 1.0 layout and its reports, DR-50 to DR-52 from the designed clock trunk's layouts, and DR-53 to DR-55 from the work on its insertion. The fixes are part of the Ratnapura-PTW specification
 and the interface specification. A later change to the architecture gets the
 same review.
 
@@ -616,11 +616,14 @@ variant named beside a model is one that brings the fault back and must fail.
      - Global route leaves gcell edges in the router's 10% reserve beside the
        walk cache's west macros, at the north bank channels' macro edges and
        in the north strip.
-     - Not fixed: 25 edges on release 1.0, 17 (16 markers) on the trunk
-       layout of commit ff8d191 with 40% of the hold cells, 15 to 24 on the
-       trunk runs. No attempt aimed at these edges in release 1.1; earlier
-       ones are in the run records of the layer adjustments and the mouth
-       blockages.
+     - Not fixed: 25 edges on release 1.0, 16 markers on the trunk layout of
+       commit ff8d191, 20 at the first global route of the wide-trunk layout
+       (commit 775de3c), now in the central channel's rows just above the
+       south row's memories. Three attempts judged at global route, none
+       kept: a macro halo of 2.16 um (164 markers), placement density 0.68
+       (27) and routability-driven placement (20) (run record of the wide
+       trunk wires); earlier ones are in the run records of the layer
+       adjustments and the mouth blockages.
      - flow gate routing; ``signoff/pending`` routing
    * - DR-49
      - moderate
@@ -669,6 +672,40 @@ variant named beside a model is one that brings the fault back and must fail.
      - The routed repair aims hold at 10 ps: +7.0 ps at FF in every group of
        ``make margin-report`` on the views' extraction, 3,844 hold cells.
      - sign-off ``slack``; ``make margin-report``
+
+   * - DR-53
+     - major
+     - The trunk's long nets ran at minimum width: on the routed trunk of
+       commit f0d06e6 about 90 ps of the 374 ps from the port to the
+       registers (slow corner, late edges) was wire, 25 to 26 ps on each of
+       the entry's, level 4's and level 2's nets, with 93 ps of slew at the
+       level-3 inputs; the mean insertion read 348.3 ps against 300 ps.
+     - The nets from the entry down to level 2 route on a wide rule (0.12 um
+       on M5, 0.16 um on M6): 303.0 ps with the routed balance's target at
+       the 90th percentile (commit 775de3c). The row stays open; thirteen
+       attempts are in the run record of the wide trunk wires.
+     - ``make clock-report`` row clk_insertion
+   * - DR-54
+     - minor
+     - The balance's ladders order buffers by the drive in their names, but
+       at the trunk's loads (15 to 75 fF) BUFx24 is slower than BUFx16f and
+       BUFx12f (35, 32 and 30 ps into 27 fF at SS), so a step up to BUFx24
+       can slow a late tap.
+     - Not fixed. Sizing by delay at the load everywhere was tried and was
+       slower, since the entry's and upper levels' long wide wires need the
+       larger drive for their far-end slew (run record of the wide trunk
+       wires, attempt 13); a ladder by level was not tried.
+     - none
+   * - DR-55
+     - minor
+     - The memory row of the Clock targets table reads the memories' lead
+       over the mean of all clk registers, where the table words it against
+       the registers that feed each memory; against its earliest feeding
+       register a probe on an earlier trunk layout read down to 1.7 ps.
+     - Not fixed: the report keeps the mean over the 36 memories against the
+       register mean. Hold at the memory inputs is timed by sign-off on every
+       pin.
+     - sign-off ``slack`` (hold at memory inputs)
 
 Checked and found sound in the same reviews: the port, descriptor and request
 bit budgets, the reversible set-index fold, the parity of fixed responses and

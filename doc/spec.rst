@@ -559,7 +559,11 @@ columns. The tree builder builds only ``ring_clk``.
   entry buffer (BUFx24) stands at the foot of the bank channel nearest the
   port, just inside the south edge, since the south row's memories fill the
   edge there, and drives the wire north to level 4 near the middle of the
-  die. Wire lengths are not matched: from the entry to a tap the clock runs
+  die. The entry's net and the nets of levels 4 to 2 (22 nets) route on a
+  wide rule, 0.12 um on M5 and 0.16 um on M6 (five tracks' width, from the
+  layers' width tables) with 0.072 um to their neighbours: at minimum width
+  these nets took about 90 ps of the insertion at SS, and wide about 45 ps
+  (run record of the wide trunk wires). Wire lengths are not matched: from the entry to a tap the clock runs
   about 290 um to the taps beside the central channel and about 400 um to
   those along the north edge, where a quarter's buffers stand at the
   centroid of loads spread along the edge and the path doubles back.
@@ -577,7 +581,7 @@ columns. The tree builder builds only ``ring_clk``.
 - **Balance on the routed block.** Routing moved the trunk's groups by up to
   27 ps against those estimates. At the end of the route stage, levels 1 and
   0 and then the gates are sized again on the routed block's extraction,
-  three rounds each, every round routed and extracted anew, toward the 95th
+  three rounds each, every round routed and extracted anew, toward the 90th
   percentile of the gates' means, with taps and level-1 buffers allowed down
   to BUFx3. A step down is taken only where the clock slew that it foresees
   at the cell's loads stays under 75 ps at SS on the flow's extraction (about
@@ -626,14 +630,15 @@ The targets follow from the budgets at the two corners.
      - at most 10 ps
      - 166 registers in one spot, and the crossings are bounded, not timed
 
-On the routed block of commit f0d06e6 the own clock report (flow's
-extraction) reads skew between registers that exchange data at 47.7 ps at
-SS, the port registers from -27.1 to +11.0 ps of the mean, the memories
-45.5 ps ahead of the registers' mean at FF (mean over the 36) and
-``ring_clk``'s skew at 8.8 ps, all within their targets; the mean insertion
-is 348.3 ps at SS, over the 300 ps target. On the builder's tree of release
-1.0 (commit 35ad691) the same report read 51.3 ps, -19.0 to +35.7 ps, 49.2 ps,
-6.7 ps and 447.4 ps.
+On the routed block of commit 775de3c the own clock report (flow's
+extraction) reads skew between registers that exchange data at 45.1 ps at
+SS, the port registers from -24.6 to +10.3 ps of the mean, the memories
+41.6 ps ahead of the registers' mean at FF (mean over the 36) and
+``ring_clk``'s skew at 9.3 ps, all within their targets; the mean insertion
+is 303.0 ps at SS, over the 300 ps target. On the trunk of commit f0d06e6 it
+read 47.7 ps, -27.1 to +11.0 ps, 45.5 ps, 8.8 ps and 348.3 ps, and on the
+builder's tree of release 1.0 (commit 35ad691) 51.3 ps, -19.0 to +35.7 ps,
+49.2 ps, 6.7 ps and 447.4 ps.
 
 Hold decides the insertion row. A register-to-register path with no logic between
 (a pipeline copy, or a shift path) gets about 26 ps of clock to output at FF.
@@ -653,17 +658,19 @@ should carry at most 4,200, which ``make hold-report`` judges, and the own
 clock report judges every row of the Clock targets table on the routed
 block's extraction.
 
-The 300 ps insertion row is missed by 48 ps. The registers along the north
-edge and in bank 2 sit below trunk buffers at full size along about 400 um of
-wire, since each quarter's buffer stands at the centroid of its loads and a
-quarter whose loads spread along an edge makes the path double back, and the
-balance brings the other registers toward them. A shorter path to the north
-corners, or faster trunk wires, would be needed; neither was tried (run
-record of the clock trunk balanced on the routed block).
+The 300 ps insertion row is missed by 3.0 ps. The clock crosses seven cells
+of about 30 to 50 ps each at SS (the entry, four trunk levels, the tap and
+the gate), and the routed balance slows the early branches toward the 90th
+percentile of the gates' means, since the late ones stand at full size. A
+lower target takes the insertion and the memories' lead down together: at the
+85th percentile the insertion read 300.3 ps and the lead 39.8 ps, each row
+missed. Fewer levels, the memories hung higher and buffers chosen by their
+delay at the load were tried and cost more than they gave (run record of the
+wide trunk wires).
 
 .. list-table:: Hold cells by class on the routed block
    :header-rows: 1
-   :widths: 30 9 9 9 9 9 25
+   :widths: 26 8 8 8 8 8 8 26
 
    * - class (what the hold cell's path ends on)
      - first plan
@@ -671,6 +678,7 @@ record of the clock trunk balanced on the routed block).
      - slew limits
      - release 1.0
      - trunk
+     - wide trunk
      - cause
    * - data pins of registers inside the units
      - 4,099
@@ -678,6 +686,7 @@ record of the clock trunk balanced on the routed block).
      - 4,389
      - 3,553
      - 1,217
+     - 879
      - derate on the unshared clock path
    * - scan inputs, where a chain changes clock leaf
      - 2,628
@@ -685,6 +694,7 @@ record of the clock trunk balanced on the routed block).
      - 2,120
      - 2,188
      - 587
+     - 594
      - as above
    * - lookup request registers
      - 1,066
@@ -692,6 +702,7 @@ record of the clock trunk balanced on the routed block).
      - 762
      - 933
      - 975
+     - 768
      - input delay of 0 against the mean at the minimum
    * - read-link and maintenance-link registers
      - 641
@@ -699,6 +710,7 @@ record of the clock trunk balanced on the routed block).
      - 628
      - 680
      - 722
+     - 691
      - as above
    * - memory inputs
      - 528
@@ -706,6 +718,7 @@ record of the clock trunk balanced on the routed block).
      - 104
      - 739
      - 112
+     - 111
      - on release 1.0 each memory's clock buffer stood beside the hung net's
        driver, up to 99 um from the memory (DR-47); the trunk puts it at the
        memory's clock pin
@@ -715,6 +728,7 @@ record of the clock trunk balanced on the routed block).
      - 1,523
      - 376
      - 231
+     - 139
      - as the first row
    * - all
      - 9,258
@@ -722,6 +736,7 @@ record of the clock trunk balanced on the routed block).
      - 9,526
      - 8,469
      - 3,844
+     - 3,182
      -
 
 The first plan column counts the routed block of the outline 347.976 x
@@ -730,8 +745,9 @@ the builder. The clock plan column counts the routed block at 62% of commit
 4c65a28, the slew limits column that of commit 2638c03, with the RTL of DR-39
 and DR-40 and the slew and shift limits on the port moves, the release 1.0
 column that of commit 2ec6d22 (the layout of release 1.0), where each memory
-has a clock buffer of its own, and the trunk column that of commit f0d06e6,
-the designed trunk above. All five come from ``make hold-report``. On the
+has a clock buffer of its own, the trunk column that of commit f0d06e6, and
+the wide trunk column that of commit 775de3c, the designed trunk above with
+its wide upper nets. All six come from ``make hold-report``. On the
 layout of 2638c03 the tree stage added 6,230 cells and the repair on
 extracted wires about 3,300 more; two memories hung straight on tree nets had
 slowed the branches below them. On release 1.0 the tree stage added 8,005
@@ -739,7 +755,9 @@ and the routed repair about 460. On the trunk the routed repair aims hold at
 10 ps on the flow's extraction, since a scan input path that it read at
 +8.0 ps missed hold by 0.7 ps at FF on the sign-off's (DR-52); that took 330
 cells more than a margin of 8 ps. The port classes keep their counts on the
-trunk, since their budgets, not the clock paths, decide them.
+trunk, since their budgets, not the clock paths, decide them. The wide trunk
+nets took 45 ps of insertion away, and with it part of the derate on the
+unshared paths: 662 cells fewer than the trunk of f0d06e6.
 
 ``ring_clk`` enters on the west edge at the central channel and feeds a small
 tree of its own at the west end. The insertion delay of both trees and the port
