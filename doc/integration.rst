@@ -9,10 +9,10 @@ interface specification, and the floorplan, clocking and power grid in the
 Ratnapura-PTW specification.
 
 Every figure below names the run it comes from. The clock figures come from
-the whole sign-off run on the layout of commit f0d06e6 (SIGNOFF PASS, release
-1.1 candidate, not released) and the views of that run; the model checks'
-table comes from the release run of release 1.0 (commit 35ad691) unless it
-names f0d06e6.
+the release run of commit 775de3c (a clean checkout into an empty build
+folder, SIGNOFF PASS; release 1.1 not released, since two rows stand in
+``signoff/pending``) and the views of that run; the model checks' table
+names its run.
 
 Hand-off views
 ==============
@@ -59,7 +59,7 @@ budgets count from the mean clock arrival at the block's registers, so the
 cluster top must clock each port's partner registers at the block's clock pin
 arrival plus that mean. This is the one figure that the top balances to.
 
-.. list-table:: Mean register arrival from the clock pin, sign-off run of commit f0d06e6
+.. list-table:: Mean register arrival from the clock pin, release run of commit 775de3c
    :header-rows: 1
    :widths: 16 14 14 14 42
 
@@ -69,30 +69,32 @@ arrival plus that mean. This is the one figure that the top balances to.
      - FF (ps)
      - reference register at SS
    * - ``clk``
-     - 343.1
-     - 270.7
-     - 231.0
-     - ``u_request_xbar.g_bank[7].u_winner.q[22]``
+     - 302.0
+     - 237.9
+     - 203.1
+     - ``u_walk.u_read_link.g_entry[3].entry_q[63]``
    * - ``ring_clk``
-     - 104.4
-     - 77.6
-     - 62.7
-     - ``u_ring_regs.u_node.header_low[4]``
+     - 105.5
+     - 78.4
+     - 63.3
+     - ``u_ring_regs.u_node.header_low[2]``
 
-On release 1.0 (commit 35ad691) ``clk`` arrived at 441.8, 338.3 and 279.2 ps
-and ``ring_clk`` at 117.2, 87.0 and 69.8 ps: release 1.1's designed clock
-trunk (the specification's Clock plan) is about 100 ps earlier at SS.
+On the trunk of commit f0d06e6 ``clk`` arrived at 343.1, 270.7 and 231.0 ps,
+and on release 1.0 (commit 35ad691) at 441.8, 338.3 and 279.2 ps with
+``ring_clk`` at 117.2, 87.0 and 69.8 ps: release 1.1's designed clock trunk
+with its wide upper nets (the specification's Clock plan) is about 140 ps
+earlier at SS.
 
 The sign-off times a port's budget from its reference register late on both
 sides of a setup check and early on both sides of a hold check. On the layout
 of commit 35ad691 that register's early arrival at SS was 7.4% below the
 mean (own timing run on the sign-off's extraction and its constraints as
-timed); it was not measured again on the layout of f0d06e6.
+timed); it was not measured again on the trunk layouts.
 
 The timing models carry the whole tree as clock tree delays. The least one is
 set by the memories, which hang two trunk levels above the taps.
 
-.. list-table:: Clock tree delays in the timing views at zero input slew (ps), views of the layout of commit f0d06e6
+.. list-table:: Clock tree delays in the timing views at zero input slew (ps), views of the layout of commit 775de3c
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -101,18 +103,19 @@ set by the memories, which hang two trunk levels above the taps.
      - TT
      - FF
    * - ``clk``
-     - 226.3 to 364.0
-     - 182.9 to 300.4
-     - 159.1 to 269.8
+     - 199.3 to 322.8
+     - 161.7 to 265.3
+     - 142.0 to 235.9
    * - ``ring_clk``
-     - 90.9 to 103.6
-     - 68.0 to 78.7
-     - 55.5 to 64.4
+     - 92.6 to 105.9
+     - 69.2 to 80.4
+     - 56.4 to 65.6
 
-On release 1.0 (commit 35ad691) ``clk`` read 276.8 to 469.9 ps at SS, 219.1 to
-366.2 ps at TT and 186.3 to 308.5 ps at FF: the designed clock trunk of
-release 1.1 (the specification's Clock plan) takes about 100 ps off the
-latest register at SS.
+On the trunk of commit f0d06e6 ``clk`` read 226.3 to 364.0 ps at SS, and on
+release 1.0 (commit 35ad691) 276.8 to 469.9 ps at SS, 219.1 to 366.2 ps at
+TT and 186.3 to 308.5 ps at FF: the designed clock trunk of release 1.1 with
+its wide upper nets (the specification's Clock plan) takes about 147 ps off
+the latest register at SS.
 
 The two clocks are asynchronous. Nothing in the top may relate them, and every
 crossing is inside the block. In shift mode both clocks run at 10 ns.
@@ -297,7 +300,7 @@ spread the block's tree within the same 10% band that the 5% derates make, so
 a model within it shows the top nothing that the sign-off does not already
 allow. The floor covers the port wires.
 
-.. list-table:: Largest model minus flat slack by check over the lookup ports, release run of commit 35ad691 (ps); on f0d06e6 the check passed at every corner, figures not copied here
+.. list-table:: Largest model minus flat slack by check over the lookup ports, release run of commit 775de3c (ps)
    :header-rows: 1
    :widths: 12 15 15 15 15 14 14
 
@@ -309,34 +312,37 @@ allow. The floor covers the port wires.
      - tolerance ``clk``
      - result
    * - SS
-     - +13.1
-     - +26.7
-     - -13.4
-     - -9.2
-     - 44.2
+     - +8.9
+     - +24.2
+     - -9.0
+     - -8.8
+     - 30.2
      - pass
    * - TT
-     - +10.0
-     - +19.6
-     - -10.4
-     - -5.9
-     - 33.8
+     - +6.3
+     - +17.3
+     - -6.4
+     - -5.2
+     - 23.8
      - pass
    * - FF
-     - +6.7
-     - +13.0
-     - -7.2
-     - -2.7
-     - 27.9
+     - +5.5
+     - +13.9
+     - -5.6
+     - -4.8
+     - 20.3
      - pass
 
 Every other port group passes at every corner too. The largest difference
-outside the lookup ports is +18.5 ps (scan input hold at SS); the ring ports,
+outside the lookup ports is +16.8 ps (scan input hold at SS); the ring ports,
 on ``ring_clk`` with its 15 ps floor, differ by at most 3.4 ps. A positive
 figure is a model that reads more slack than the flat sign-off. The input
 hold of the lookup ports is the least conservative figure: the model can
-read it up to 26.7 ps better than flat at SS, so a top that closes hold at
-those inputs with less margin than that has not shown flat hold.
+read it up to 24.2 ps better than flat at SS, so a top that closes hold at
+those inputs with less margin than that has not shown flat hold. The
+tolerance follows the mean arrival, so it is smaller on this trunk (30.2 ps
+at SS) than on release 1.0 (44.2 ps, lookup input hold +26.7 ps, release run
+of commit 35ad691).
 
 In the release run of commit 2ef0584, whose models came from the flow's own
 extraction and whose stand-in gave the block no late derate, lookup input

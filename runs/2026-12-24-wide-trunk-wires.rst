@@ -77,6 +77,10 @@ Attempts
     331.0 and 333.8 ps. The entry was 8 ps faster, but its slew at the far end
     of the 138 um wide wire rose from 45 to 68 ps and the levels below lost
     more. Dropped.
+14. **As 12, with the memories' trunk buffers held at BUFx12f** (the fastest
+    at their 40 fF), at the 85th and 80th percentiles: detailed routing left
+    44 violations, and the balance's extraction then refused the layout (22
+    nets touching others), so the route stage stopped. Not pursued.
 
 What limits the insertion
 -------------------------

@@ -58,4 +58,7 @@ trunk quarters, q70, 0910d0b    final         +8.0      0         +8.0       -- 
 trunk routed balance, ff8d191   global route  -188.6    --        -20.9      17         --          --        82,353
 trunk routed balance, ff8d191   final         +9.7      0         +8.0       --         0           126,802   82,353
 hold margin 10 ps, f0d06e6      final         +9.8      0         +10.0      --         0           127,132   82,353
+wide trunk, q95 (trial)         final         +1.0      0         +10.1      --         0           --        82,353
+wide trunk, q90, 775de3c        global route  -182.0    --        -45.2      20         --          --        82,353
+wide trunk, q90, 775de3c        final         +0.5      0         +10.0      --         0           --        82,353
 ==============================  ============  ========  ========  =========  =========  ==========  ========  ===========
