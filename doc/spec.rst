@@ -652,8 +652,8 @@ behind one gate share its branch and need none. A trunk that reaches every gate
 at one level with less insertion takes most of these cells away: the trunk
 above puts the clock gate right under the tap, so registers behind one tap
 share all but the last stage, and two taps share the trunk down to the
-level where their quarters part. On the routed block of commit f0d06e6 it
-carries 3,844 hold cells against 8,469 on release 1.0. The routed block
+level where their quarters part. On the routed block of commit 775de3c it
+carries 3,182 hold cells against 8,469 on release 1.0. The routed block
 should carry at most 4,200, which ``make hold-report`` judges, and the own
 clock report judges every row of the Clock targets table on the routed
 block's extraction.
