@@ -133,7 +133,7 @@ and `ptw_shift.sdc`, with the committed pin order
   tried and not kept (DR-48). The route stage's congestion report is
   rewritten by the balance's incremental routes after it; the flow gate
   counts the first global route.
-- **The planned trunk** (along the central channel, taps into the bank channels) is not what was built: the trunk is a
+- **The planned trunk** is not what was built: the trunk is a
   tree of quarters placed at its loads' centroids, not a trunk along the
   central channel with taps into the bank channels, and wire lengths from
   the root to the taps are not matched (about 290 to 400 um). The tree
