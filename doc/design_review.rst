@@ -698,7 +698,7 @@ variant named beside a model is one that brings the fault back and must fail.
      - none
    * - DR-55
      - minor
-     - The memory row of the Clock targets table reads the memories' lead
+     - The memory row of the Clock targets table reads the memories' advance
        over the mean of all clk registers, where the table words it against
        the registers that feed each memory; against its earliest feeding
        register a probe on an earlier trunk layout read down to 1.7 ps.

@@ -662,9 +662,9 @@ The 300 ps insertion row is missed by 3.0 ps. The clock crosses seven cells
 of about 30 to 50 ps each at SS (the entry, four trunk levels, the tap and
 the gate), and the routed balance slows the early branches toward the 90th
 percentile of the gates' means, since the late ones stand at full size. A
-lower target takes the insertion and the memories' lead down together: at the
-85th percentile the insertion read 300.3 ps and the lead 39.8 ps, each row
-missed. Fewer levels, the memories hung higher and buffers chosen by their
+lower target takes the insertion and the memories' advance down together: at
+the 85th percentile the insertion read 300.3 ps and the memories' advance
+39.8 ps, each row missed. Fewer levels, the memories hung higher and buffers chosen by their
 delay at the load were tried and cost more than they gave (run record of the
 wide trunk wires).
 

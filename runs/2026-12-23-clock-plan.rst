@@ -89,7 +89,7 @@ as above, port moves measured step by step (chosen)    6,706       routed, 58 ed
 Ordering by gate works on the scan class (the gate-ordered chains needed 955
 scan hold cells at the tree against about 2,200), but the chains then cross
 their bands and the scan wire crowds the same channels that limit routing. The
-memories' lead was not the cause of their cells: moving bank memories up a
+memories' advance was not the cause of their cells: moving bank memories up a
 buffer gave them 20 to 180 ps, and the paths from their read data to the
 registers then needed more cells than the inputs had saved.
 

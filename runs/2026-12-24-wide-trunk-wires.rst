@@ -86,7 +86,7 @@ What limits the insertion
 -------------------------
 
 Attempt 4 leaves the row 3.0 ps over. Lowering the target takes the
-insertion and the memories' lead down together: at the 85th percentile both
+insertion and the memories' advance down together: at the 85th percentile both
 rows miss, by 0.3 and 0.2 ps. The seven stages stay; the attempts that took
 one away (5) or moved the memories up a level (6, 7, 10) cost more than they
 gave. An inverter-based trunk (stage delays of inverters rather than

@@ -122,7 +122,7 @@ and `ptw_shift.sdc`, with the committed pin order
   at SS against 300 ps (348.3 ps on f0d06e6, 447.4 ps on release 1.0). The
   clock crosses seven cells of 30 to 50 ps each, and the routed balance slows
   the early branches toward the 90th percentile of the gates' means; a lower
-  target takes the memories' lead below its 40 ps row with it (at the 85th
+  target takes the memories' advance below its 40 ps row with it (at the 85th
   percentile 300.3 ps and 39.8 ps). Fourteen attempts are in the run record
   of the wide trunk wires; an inverter-based trunk was not tried.
 - **Global routing** (`signoff/pending` under `routing`): 20 overflow markers
