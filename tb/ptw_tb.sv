@@ -1302,21 +1302,26 @@ module ptw_tb;
     check_counters("first cycle after core reset", cache_hits);
 
     // A core reset in each cycle of a ring transfer
+    // The read is of CTX_BASE_LO, which the reset clears, so a read done must carry the value from before it
     t0 = cycle;
     reg_expect(REG_ID, ID_VALUE, "ID");
     transfer = int'(cycle - t0);
     for (int offset = 0; offset < transfer + 6; offset += 3) begin
       bit write;
       write = offset % 2 == 1;
-      ring_send(0, ring_header(NODE_ID, write, 0, 0, write ? REG_CTX_LO : REG_ID), 32'h0000_0ABC);
+      if (!write) reg_write(REG_CTX_LO, 32'h0000_0DEF);
+      ring_send(0, ring_header(NODE_ID, write, 0, 0, REG_CTX_LO), 32'h0000_0ABC);
       clocks(offset);
       core_reset_pulse(RESET_EDGES);
       ring_result(r);
       if (r.lost) fail($sformatf("core reset %0d cycles into a ring transfer lost the access", offset));
       else if (r.status != 0 && r.status != 2)
         fail($sformatf("core reset %0d cycles into a ring transfer: status %0d", offset, r.status));
-      else if (!write && r.status == 0 && r.data != ID_VALUE)
-        fail($sformatf("core reset %0d cycles into a ring read: done with data %h", offset, r.data));
+      else if (!write && r.status == 0 && r.data != 32'h0000_0DEF)
+        fail($sformatf("core reset %0d cycles into a ring read: done with data %h, not the %h held before the reset", offset, r.data,
+                       32'h0000_0DEF));
+      else if (!write && r.status == 2 && r.data != 0)
+        fail($sformatf("core reset %0d cycles into a ring read: status 2 with data %h", offset, r.data));
       wait_init();
       if (write) begin
         logic [31:0] value;
