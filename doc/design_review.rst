@@ -100,9 +100,10 @@ variant named beside a model is one that brings the fault back and must fail.
      - A flop behind a clock gate whose enable is unknown or low sees no edge
        during synchronous reset. A walk slot's busy bit stays unknown after
        reset, or a stale valid survives a reset in mid-traffic.
-     - The synchronized reset is ORed into every clock gate's enable. The
-       minimum reset length covers the synchronizer and the ring handshake
-       (DR-23).
+     - The synchronized reset is ORed into the enable of every clock gate
+       whose flops have a reset; the held read-data register of DR-7 has none
+       and its gate takes no edge in reset. The minimum reset length covers
+       the synchronizer and the ring handshake (DR-23).
      - four-state simulation after reset. reset_core in mid-traffic
    * - DR-9
      - serious

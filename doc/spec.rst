@@ -777,8 +777,10 @@ are quiet from edge 3 and the logic is in reset from edge 4, so a port never
 shows ready while the logic behind it is in reset. A transfer taken at edge 3 is
 dropped with the rest.
 
-The synchronized reset is ORed into the enable of every clock gate, so every
-flop sees edges during reset.
+The synchronized reset is ORed into the enable of every clock gate whose
+flops have a reset, so they see edges during reset. The gate of the held
+read-data register, which has no reset, is enabled by the access alone, so the
+word holds its value through a core reset while the ring node may still read it.
 
 Minimum reset lengths
 ---------------------

@@ -223,12 +223,14 @@ module ptw_register_block
   end
 
   // HELD RESPONSE
-  // No reset: the ring node reads it only while acknowledge is high.
+  // No reset, and no edge during reset: the ring node reads it only while it
+  // sees acknowledge high, which can outlast the start of a core reset by two
+  // ring_clk cycles, so the word must hold its value through the reset.
   logic response_clk;
 
   ptw_clock_gate u_response_gate (
     .clk        (clk),
-    .enable     (rst | access),
+    .enable     (access),
     .test_enable(scan_en),
     .gated_clk  (response_clk)
   );
