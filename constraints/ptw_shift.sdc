@@ -7,9 +7,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The memories have a typical view only, so they carry twice the derate.
+# The memories have a typical view only, so they carry twice the derate,
+# on their delays and on their setup and hold checks (55 ps for 50). A check
+# takes the early factor for hold and the late one for setup.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
 
 # MODE
 # Scan enable is held high while the chains shift.

@@ -862,8 +862,9 @@ models of both, because the kit ships none for the 64x256 macro and its 256x64
 model ORs writes into the row.
 
 The kit gives typical timing only. Clock to output is 218 ps, and setup and hold
-are 50 ps on every input. Sign-off derates these by 10% to 240 ps and 55 ps, and
-every figure that rests on them is an estimate.
+are 50 ps on every input. The constraints derate both by 10%, the delays to
+240 ps and the setup and hold checks to 55 ps, in both modes, and every figure
+that rests on them is an estimate.
 
 The macros of one bank share one address, one chip enable and one 256-bit
 write-data bus, with a write enable each. Hold delay is then paid once per net
