@@ -29,7 +29,7 @@ include scripts/margin.mk
 STAMP_SYNTH = $(filter-out THREADS=%,$(SYNTH))
 STAMP_PNR = $(filter-out THREADS=% -threads $(THREADS),$(PNR))
 
-FLOW_COMMON = flow/setup.tcl flow/settings/setup.tcl $(SDC_FUNC)
+FLOW_COMMON = flow/setup.tcl flow/gates.tcl flow/settings/setup.tcl $(SDC_FUNC)
 FLOORPLAN_FILES = $(FLOW_COMMON) flow/floorplan.tcl flow/settings/floorplan.tcl flow/tracks.tcl flow/pdn.tcl \
                   flow/pins.tcl flow/scan.tcl $(call PNR_HOOKS,before_floorplan after_floorplan)
 PLACE_FILES = $(FLOW_COMMON) flow/place.tcl flow/settings/place.tcl flow/scan.tcl \
@@ -165,7 +165,7 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 # WHOLE SIGN-OFF
 # Rebuilds every stage that its inputs call for, then runs the sign-off
 # command and the project's own checks. Outside CI, one run at a time.
-OWN_CHECKS = equivalence-bad four-state four-state-bad bench-bad scan-shift scan-shift-bad check-vt check-utilization check-tracks \
+OWN_CHECKS = gates-bad equivalence-bad four-state four-state-bad bench-bad scan-shift scan-shift-bad check-vt check-utilization check-tracks \
              clock-report hold-report hold-report-bad margin-report margin-report-bad layout-checks-bad \
              check-floorplan check-floorplan-bad handoff-checks
 .PHONY: signoff own-checks

@@ -21,5 +21,5 @@ report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 >
 set setup_slack [worst_slack -max -corner slow]
 set hold_slack [worst_slack -min -corner fast]
 puts [format "Final %s: setup %.1f ps at slow, hold %.1f ps at fast" $mode $setup_slack $hold_slack]
-require_clean setup-slack [expr {$setup_slack < 0}] "negative setup slack in $mode mode at the slow corner"
-require_clean hold-slack [expr {$hold_slack < 0}] "negative hold slack in $mode mode at the fast corner"
+landing_setup $mode [expr {$setup_slack < 0}]
+landing_hold $mode [expr {$hold_slack < 0}]

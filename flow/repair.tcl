@@ -32,8 +32,8 @@ global_connect
 check_placement
 
 # GATES
-require_clean routing [count_markers $::drc_report] "router DRC violations"
-require_clean routing [llength [unrouted_nets]] "unrouted nets"
-require_clean supply [llength [unpowered_instances]] "instances with an open supply pin"
+landing_router_drc [count_markers $::drc_report]
+landing_unrouted [llength [unrouted_nets]]
+landing_supply [llength [unpowered_instances]]
 
 save_stage 5_1_repair

@@ -29,7 +29,7 @@ repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 report_stage 5_global_route
-require_clean routing [count_markers $congestion_report "no overflow"] "global-route overflow markers"
+landing_overflow [count_markers $congestion_report "no overflow"]
 # Slack on global routes is read, not gated, since the repair on extracted
 # wires comes after it. The final stage gates setup and hold.
 puts [format "Global route: setup %.1f ps at slow, hold %.1f ps at fast" \
@@ -60,10 +60,10 @@ global_connect
 check_placement
 
 # GATES
-require_clean routing [count_markers $drc_report] "router DRC violations"
-require_clean routing [llength [unrouted_nets]] "unrouted nets"
-require_clean supply [llength [unpowered_instances]] "instances with an open supply pin"
-require_clean macros [llength [illegal_macros]] "macros off the core or overlapping"
+landing_router_drc [count_markers $drc_report]
+landing_unrouted [llength [unrouted_nets]]
+landing_supply [llength [unpowered_instances]]
+landing_macros [llength [illegal_macros]]
 
 run_hook after_route
 save_stage 5_route

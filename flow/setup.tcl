@@ -78,26 +78,4 @@ proc um {value} { return [expr {double($value) / [dbu]}] }
 proc to_dbu {value} { return [expr {round($value * [dbu])}] }
 
 # LANDING GATES
-# A stage fails on a fault that signoff/pending does not list by its key.
-proc pending_keys {} {
-  set file [file join $::flow_dir .. signoff pending]
-  set keys {}
-  if {![file exists $file]} { return $keys }
-  set channel [open $file]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*(#|$)} $line]} continue
-    lappend keys [lindex [split [string trim $line]] 0]
-  }
-  close $channel
-  return $keys
-}
-
-proc require_clean {key count what} {
-  if {$count == 0} {
-    puts "Gate $key: $what, none"
-  } elseif {$key in [pending_keys]} {
-    puts "Gate $key: $what, $count, listed in signoff/pending"
-  } else {
-    error "Gate $key: $what, $count, not listed in signoff/pending"
-  }
-}
+source [file join $flow_dir gates.tcl]

@@ -27,3 +27,9 @@ scan-shift:
 scan-shift-bad:
 	SIM_GATES="$(SIM_GATES)" KIT_CELL_MODELS=$(KIT_CELL_MODELS) tests/cases/scan_shift_bad/run.py $(SCAN_NETLIST) \
 	  $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) --work $(CHECK_DIR)/scan_shift_bad
+
+# The flow's landing gates, each failing on a bad count that signoff/pending
+# does not list by the gate's own key.
+.PHONY: gates-bad
+gates-bad:
+	tclsh tests/cases/gates_bad/run.tcl $(CHECK_DIR)/gates_bad

@@ -39,6 +39,7 @@ flow_step() {
   fi
 }
 
+step gates-bad-case make gates-bad
 step function signoff run signoff/ptw.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 8
 
 flow_step synthesis make synth THREADS=$threads
