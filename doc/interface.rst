@@ -19,6 +19,8 @@ Conventions
 
 - Edges are rising edges of ``clk`` unless ``ring_clk`` is named. A signal
   driven from a flop loaded at edge *k* is sampled by the partner at edge *k* + 1.
+  An output that is at a value from edge *k* is driven so from edge *k* and
+  sampled so from edge *k* + 1.
 - A transfer on a valid/ready pair takes place at an edge at which both are
   high. A lookup accepted at edge *n* is said to be accepted at *n*.
 - Bit ranges are inclusive and bit 0 is the least significant. Pages are 4 KB.
@@ -408,6 +410,9 @@ after the bank's pointer, and the pointer then moves to the requester after the
 winner. Pointers are 0 after reset. A port's queue is served in order, so only
 its head competes.
 
+A command competes from the first admission edge at or after *e* + 5, where *e*
+is the edge that accepts its last beat. A refused command never competes.
+
 When maintenance wins a bank at admission edge *a* for an INSTALL or an
 INVALIDATE, it reads the set, and later admissions of that bank are reserved for
 the rewrite. A reserved admission admits no one, and the pointer stays.
@@ -746,7 +751,7 @@ data.
 
 ``rd_req_valid`` is high for one cycle per read, at most one read per cycle, and
 a read sampled at edge *k* uses a credit sampled at an earlier edge. Each read
-spends one credit. Credits sampled while ``rd_link_up`` is low are ignored.
+spends one credit. Slots with a read to send take credits in round robin. Credits sampled while ``rd_link_up`` is low are ignored.
 
 .. list-table:: ``rd_req_data``
    :header-rows: 1
@@ -875,6 +880,8 @@ Every first beat carries the opcode in ``mnt_req_data[95:92]`` and a tag in
    * - 35:0
      - a page inside the region (scope 2), region = page bits 35:18
 
+Fields that the scope does not use are ignored.
+
 Any other opcode, 0 included, is a one-beat command that is refused.
 
 Response and checks
@@ -933,7 +940,8 @@ accepted before *r* may see the old or the new one.
 Invalidate
 ----------
 
-INVALIDATE writes zero over every matching descriptor.
+INVALIDATE writes zero over every matching descriptor. An INVALIDATE matches
+only valid descriptors.
 
 .. list-table::
    :header-rows: 1
@@ -983,7 +991,8 @@ sampled.
   completions sampled at or before *r*.
 - Lookups accepted from *e*\ :sub:`0` up to *r* may see the old or the new state,
   but every result that rests on the old ranges or on the old walk-cache content
-  is sampled at or before *r*.
+  is sampled at or before *r*. A lookup admitted between two rewrites of a set
+  sees the rows rewritten so far.
 - Lookups accepted at or after *r* see the new ranges and a walk cache holding
   nothing from before the command.
 
@@ -1053,8 +1062,9 @@ answers to node 8'h01, so one ring holds one copy.
    * - 2
      - core domain in reset. The access is not done, read data 0
 
-The response header leaves within 16 ``ring_clk`` cycles of the request's data
-beat, and a status 2 response within 4.
+The block drives the response header at most 16 ``ring_clk`` edges after the edge
+at which it samples the request's data beat, and at most 4 when the node already
+sees the core domain in reset at that edge.
 
 The ring node reaches the register block through a four-phase request and
 acknowledge handshake with two-flop synchronizers. While the node sees the core
@@ -1135,7 +1145,10 @@ Registers have 32 bits. Addresses are word addresses.
      - ``WALK_CACHE_HITS``
      - counter
      - 0
-     - walk-cache lookups that hit
+     - walk-cache probes that hit, one count each. A full walk probes pair B
+       after context word 0, from its level-1 entry up to its ASID-table
+       entry, and stops at the first hit; it probes pair A once for each guest
+       table page that it must translate
    * - 0x18
      - ``READS``
      - counter
@@ -1198,6 +1211,9 @@ Edges are counted from edge 1, the first edge at which ``rst_n`` is sampled low.
   low.
 - The rest of the core domain is in reset from edge 4. A transfer accepted up
   to edge 3 is taken in, and if it is still in flight at edge 4 it is dropped.
+- At the release, counting from edge 1, the first edge at which ``rst_n`` is
+  sampled high, the core domain is in reset up to edge 3 and runs from edge 4.
+  Beats and credits sampled from edge 4 on are handled.
 - All lookups, walks and maintenance commands in flight are dropped without a
   response. The retry flags, round-robin pointers and credits are cleared.
 - Registers return to their reset values, counters to 0 and ``CTX_BASE`` to 0.
@@ -1219,8 +1235,10 @@ After the core reset ends, an init sequence writes zero to every row of every
 range macro (64 rows, all banks and macros at once, one write per guest slot,
 128 cycles) and to all 256 entries of the four walk-cache macros (256 cycles, in
 parallel). Init is done at most 300 cycles after ``rst_n`` rises. Then
-``STATUS`` bit 0 is set, ``rd_link_up`` rises, and ``lk<i>_req_ready`` and
-``mnt_req_ready`` follow their rules. Until then they are low. The first lookup
+``STATUS`` bit 0 is set and ``rd_link_up`` rises. If ``rd_link_up`` is first
+sampled high at accept edge *X*, ``mnt_req_ready`` is first high in the cycle
+ending at edge *X* + 1 and ``lk<i>_req_ready`` in the cycle ending at accept edge
+*X* + 2, and from then on they follow their rules. Until then they are low. The first lookup
 can be accepted at the first accept edge with ready high. Registers can be
 reached over the ring during init.
 

@@ -877,7 +877,7 @@ Floorplan
 The die is 344.736 x 246.240 um (84,887 um2, 1.4000:1), with a core margin of
 2.16 um on every side. The outline is frozen in the floorplan settings.
 Sizes and margins derives it from the starting utilization of 62%. The RTL is
-frozen at commit 3d9311e, the last that changed it.
+frozen at commit d146d75, the last that changed it.
 
 - Banks 0 to 3 form the north row and banks 4 to 7 the south row, west to east.
   The south row stands on the core's south edge and the north row under the
