@@ -40,11 +40,13 @@ ROUTE_FILES = $(FLOW_COMMON) flow/route.tcl flow/settings/route.tcl flow/setting
               $(call PNR_HOOKS,before_route after_detailed_route after_route)
 REPAIR_FILES = $(FLOW_COMMON) flow/repair.tcl flow/settings/route.tcl flow/eco.tcl flow/markers.tcl \
                $(call PNR_HOOKS,after_detailed_route routed_repair)
+ECO_FILES = $(FLOW_COMMON) flow/signoff_eco.tcl flow/view_parasitics.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/eco.tcl \
+            $(call PNR_HOOKS,eco_begin eco_route)
 FINAL_FILES = $(FLOW_COMMON) flow/final.tcl flow/final_timing.tcl flow/eco.tcl scripts/layout_image.tcl \
               scripts/floorplan_image.py $(SDC_SHIFT) \
               $(call PNR_HOOKS,after_final)
 
-.PHONY: all synth floorplan place cts route repair final views check-floorplan check-floorplan-bad early equivalence equivalence-bad clean FORCE
+.PHONY: all synth floorplan place cts route repair eco final views check-floorplan check-floorplan-bad early equivalence equivalence-bad clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -74,8 +76,11 @@ $(BUILD)/route.stamp: $(BUILD)/4_cts.odb FORCE
 $(BUILD)/repair.stamp: $(BUILD)/5_route.odb FORCE
 	$(call stamp,$(BUILD)/5_route.odb $(REPAIR_FILES),$(STAMP_PNR))
 
-$(BUILD)/final.stamp: $(BUILD)/5_1_repair.odb FORCE
-	$(call stamp,$(BUILD)/5_1_repair.odb $(FINAL_FILES),$(STAMP_PNR))
+$(BUILD)/eco.stamp: $(BUILD)/5_1_repair.odb FORCE
+	$(call stamp,$(BUILD)/5_1_repair.odb $(ECO_FILES),$(STAMP_PNR) openroad)
+
+$(BUILD)/final.stamp: $(BUILD)/5_2_eco.odb FORCE
+	$(call stamp,$(BUILD)/5_2_eco.odb $(FINAL_FILES),$(STAMP_PNR))
 
 # STAGES
 synth: $(SYNTH_NETLIST)
@@ -109,6 +114,14 @@ repair: $(BUILD)/5_1_repair.odb
 $(BUILD)/5_1_repair.odb: $(BUILD)/repair.stamp
 	$(PNR) flow/repair.tcl > $(BUILD)/5_1_repair.log 2>&1 || { tail -20 $(BUILD)/5_1_repair.log; exit 1; }
 	@grep '^Gate' $(BUILD)/5_1_repair.log
+
+# The ECO reads the sign-off's kind of extraction of the repaired DEF.
+eco: $(BUILD)/5_2_eco.odb
+$(BUILD)/5_2_eco.odb: $(BUILD)/eco.stamp
+	FLOW_BUILD=$(BUILD) PARASITICS_DEF=5_1_repair.def PARASITICS_SPEF=5_2_eco_in.spef $(OPENROAD) flow/view_parasitics.tcl \
+	  > $(BUILD)/5_2_eco_parasitics.log 2>&1 || { tail -20 $(BUILD)/5_2_eco_parasitics.log; exit 1; }
+	$(PNR) flow/signoff_eco.tcl > $(BUILD)/5_2_eco.log 2>&1 || { tail -20 $(BUILD)/5_2_eco.log; exit 1; }
+	@grep '^ECO\|^Gate' $(BUILD)/5_2_eco.log
 
 final: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(BUILD)/final.stamp
@@ -147,7 +160,7 @@ $(BUILD)/views/ptw.gds: $(BUILD)/views.stamp
 	cp $(BUILD)/6_final.gds $@
 
 # CHECKS
-LAST_DEF = $(lastword $(wildcard $(BUILD)/3_place.def $(BUILD)/4_cts.def $(BUILD)/5_route.def $(BUILD)/5_1_repair.def $(BUILD)/6_final.def))
+LAST_DEF = $(lastword $(wildcard $(BUILD)/3_place.def $(BUILD)/4_cts.def $(BUILD)/5_route.def $(BUILD)/5_1_repair.def $(BUILD)/5_2_eco.def $(BUILD)/6_final.def))
 
 CHECK_STAGE ?= 3_place
 check-floorplan: $(BUILD)/$(CHECK_STAGE).odb

@@ -62,7 +62,7 @@ if {!$clock_trunk} {
 restitch_by_clock_leaf [file join $build_dir 3_scan_chains.txt] [file join $build_dir 4_scan_chains.txt]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-# The memories ask for 50 ps of hold at every corner. Delay cells pay that
+# The memories ask for 55 ps of hold after the derate. Delay cells pay that
 # in one or two cells an input where plain buffers take four or five.
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

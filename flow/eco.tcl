@@ -14,7 +14,7 @@ proc detach_macro_clocks {} {
 
 # Each memory hangs on the clock net of the nearest clock gate, ahead of
 # the gate and the branch behind it. Its edge then comes before that of
-# the registers that feed it, which pays the memories' 50 ps hold time, and
+# the registers that feed it, which pays the memories' 55 ps hold time, and
 # the read data gets the same time on top.
 # Each memory has a buffer of its own beside the driver of that net. A
 # memory's clock pin takes 25 fF, and hung on the net itself two of them

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir eco.tcl]
 
-load_design 5_1_repair
+load_design 5_2_eco
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_sdc $::env(FLOW_SDC)

@@ -38,3 +38,4 @@ proc landing_supply {count} { require_clean supply $count "instances with an ope
 proc landing_macros {count} { require_clean macros $count "macros off the core or overlapping" }
 proc landing_setup {mode count} { require_clean setup-slack $count "negative setup slack in $mode mode at the slow corner" }
 proc landing_hold {mode count} { require_clean hold-slack $count "negative hold slack in $mode mode at the fast corner" }
+proc landing_ports {count} { require_clean port-buffers $count "ports that meet logic with no buffer between" }

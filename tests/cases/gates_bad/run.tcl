@@ -1,6 +1,7 @@
 # Bad case of the flow's landing gates: with a pending list that holds only
 # the global-route overflow row, the overflow gate passes its count and each
-# of the router DRC, unrouted-net and supply gates fails on a bad count.
+# of the router DRC, unrouted-net, supply and port-buffer gates fails on a
+# bad count.
 # Usage: tclsh run.tcl WORK_DIR
 set work [lindex $argv 0]
 file mkdir $work
@@ -17,7 +18,7 @@ if {[catch {landing_overflow 20} message]} {
 } else {
   puts "passed as listed: 20 overflow markers"
 }
-foreach {gate count} {landing_router_drc 5 landing_unrouted 12 landing_supply 3} {
+foreach {gate count} {landing_router_drc 5 landing_unrouted 12 landing_supply 3 landing_ports 1} {
   if {[catch {$gate $count} message]} {
     puts "refused: $message"
   } else {
