@@ -8,7 +8,7 @@ timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Only faults that could be shown with a failing case are
 kept. DR-1 to DR-13 come from the first review of the plan, DR-14 to DR-19 from a
 second review of the revised plan, DR-20 to DR-27 were found while the
-specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, DR-30 from the first routed runs, DR-31 to DR-35 from the whole sign-off run and the closure work after it, DR-36 to DR-44 from the gate-level maint run and the mutants that survived it, DR-45 to DR-49 from reading the release 1.0 layout and its reports, DR-50 to DR-52 from the designed clock trunk's layouts, and DR-53 to DR-55 from the work on its insertion. The fixes are part of the Ratnapura-PTW specification
+specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, DR-30 from the first routed runs, DR-31 to DR-35 from the whole sign-off run and the closure work after it, DR-36 to DR-44 from the gate-level maint run and the mutants that survived it, DR-45 to DR-49 from reading the release 1.0 layout and its reports, DR-50 to DR-52 from the designed clock trunk's layouts, DR-53 to DR-55 from the work on its insertion, and DR-56 to DR-59 from a reset sweep of the ring, a reading of the flow gates and constraints, and the first sign-off of the layout that mends them. The fixes are part of the Ratnapura-PTW specification
 and the interface specification. A later change to the architecture gets the
 same review.
 
@@ -619,13 +619,14 @@ variant named beside a model is one that brings the fault back and must fail.
        in the north strip.
      - Not fixed: 25 edges on release 1.0, 16 markers on the trunk layout of
        commit ff8d191, 20 at the first global route of the wide-trunk layout
-       (commit 775de3c), now in the central channel's rows just above the
-       south row's memories. Three attempts judged at global route, none
+       (commit 775de3c), in the central channel's rows just above the south
+       row's memories, and 31 on the layout of commit bdd9ecd, most at bank
+       2's east memory column and above it to the north edge. Three attempts judged at global route, none
        kept: a macro halo of 2.16 um (164 markers), placement density 0.68
        (27) and routability-driven placement (20) (run record of the wide
        trunk wires); earlier ones are in the run records of the layer
        adjustments and the mouth blockages.
-     - flow gate routing; ``signoff/pending`` routing
+     - flow gate ``route-overflow``; ``signoff/pending`` route-overflow
    * - DR-49
      - moderate
      - The README's setup figure (+10.9 ps) is sign-off's worst functional
@@ -683,8 +684,9 @@ variant named beside a model is one that brings the fault back and must fail.
        level-3 inputs; the mean insertion read 348.3 ps against 300 ps.
      - The nets from the entry down to level 2 route on a wide rule (0.12 um
        on M5, 0.16 um on M6): 303.0 ps with the routed balance's target at
-       the 90th percentile (commit 775de3c). The row stays open; thirteen
-       attempts are in the run record of the wide trunk wires.
+       the 90th percentile (commit 775de3c), 305.7 ps on the layout of
+       commit bdd9ecd. The row stays open; thirteen attempts are in the run
+       record of the wide trunk wires.
      - ``make clock-report`` row clk_insertion
    * - DR-54
      - minor
@@ -707,6 +709,45 @@ variant named beside a model is one that brings the fault back and must fail.
        register mean. Hold at the memory inputs is timed by sign-off on every
        pin.
      - sign-off ``slack`` (hold at memory inputs)
+   * - DR-56
+     - serious
+     - A core reset while the register block holds acknowledge with read
+       data: the held read-data register's gate also took the reset (DR-8),
+       so from the second reset edge the word held the registers' reset
+       values while the ring node, behind its synchronizers, could still
+       take it as a good read (status 0, data 0).
+     - The gate of that register is enabled by the access alone (DR-7's
+       register has no reset and needs no edge in reset).
+     - reset_core, a core reset in each cycle of a ring transfer, reading
+       ``CTX_BASE_LO`` with a value written before the reset
+   * - DR-57
+     - major
+     - The flow gated global-route overflow, router DRC violations and
+       unrouted nets under one key, so the pending row for overflow also let
+       violations and open nets through.
+     - Each gate has a key of its own (``route-overflow``, ``route-drc``,
+       ``route-open``, ``supply``, ``macros``, ``port-buffers``,
+       ``setup-slack``, ``hold-slack``).
+     - ``make gates-bad``
+   * - DR-58
+     - major
+     - The memories were derated on their delays only, so their setup and
+       hold checks stood at the library's 50 ps while the Memories section
+       asks for 55 ps, from which the memories' advance row is derived.
+     - Both modes derate the memories' checks by 1.10 early and late; hold
+       repair and the sign-off work to 55 ps.
+     - sign-off ``slack`` (hold at memory inputs)
+   * - DR-59
+     - major
+     - On the layout of commit 33218f7, which had no ECO stage, the
+       sign-off read hold at FF at -0.5 ps on a bank 1 register that the
+       flow's extraction read at +11.1 ps, and a setup repair in the tree
+       stage had merged the port buffer of ``lk6_req_valid`` into an AND2.
+     - An ECO stage on the routed database extracts the repaired DEF as the
+       sign-off does, gives each register input under 4 ps of hold at FF a
+       delay cell, and puts a port buffer in front of any port load that is
+       not a buffer; the flow gates the port buffers.
+     - sign-off ``slack``, ``electrical``; flow gate ``port-buffers``
 
 Checked and found sound in the same reviews: the port, descriptor and request
 bit budgets, the reversible set-index fold, the parity of fixed responses and

@@ -9,10 +9,9 @@ interface specification, and the floorplan, clocking and power grid in the
 Ratnapura-PTW specification.
 
 Every figure below names the run it comes from. The clock figures come from
-the release run of commit 775de3c (a clean checkout into an empty build
-folder, SIGNOFF PASS; release 1.1 not released, since two rows stand in
-``signoff/pending``) and the views of that run; the model checks' table
-names its run.
+the sign-off run of commit bdd9ecd (SIGNOFF PASS; not released, since rows
+stand in ``signoff/pending``) and the views of that run; the model checks'
+table names its run.
 
 Hand-off views
 ==============
@@ -59,7 +58,7 @@ budgets count from the mean clock arrival at the block's registers, so the
 cluster top must clock each port's partner registers at the block's clock pin
 arrival plus that mean. This is the one figure that the top balances to.
 
-.. list-table:: Mean register arrival from the clock pin, release run of commit 775de3c
+.. list-table:: Mean register arrival from the clock pin, sign-off run of commit bdd9ecd
    :header-rows: 1
    :widths: 16 14 14 14 42
 
@@ -69,21 +68,15 @@ arrival plus that mean. This is the one figure that the top balances to.
      - FF (ps)
      - reference register at SS
    * - ``clk``
-     - 302.0
-     - 237.9
-     - 203.1
-     - ``u_walk.u_read_link.g_entry[3].entry_q[63]``
+     - 297.1
+     - 232.8
+     - 197.8
+     - ``u_walk.u_read_link.done_q[5]``
    * - ``ring_clk``
-     - 105.5
-     - 78.4
-     - 63.3
-     - ``u_ring_regs.u_node.header_low[2]``
-
-On the trunk of commit f0d06e6 ``clk`` arrived at 343.1, 270.7 and 231.0 ps,
-and on release 1.0 (commit 35ad691) at 441.8, 338.3 and 279.2 ps with
-``ring_clk`` at 117.2, 87.0 and 69.8 ps: release 1.1's designed clock trunk
-with its wide upper nets (the specification's Clock plan) is about 140 ps
-earlier at SS.
+     - 81.4
+     - 61.7
+     - 50.7
+     - ``u_ring_regs.u_node.in_data[17]``
 
 The sign-off times a port's budget from its reference register late on both
 sides of a setup check and early on both sides of a hold check. On the layout
@@ -94,7 +87,7 @@ timed); it was not measured again on the trunk layouts.
 The timing models carry the whole tree as clock tree delays. The least one is
 set by the memories, which hang two trunk levels above the taps.
 
-.. list-table:: Clock tree delays in the timing views at zero input slew (ps), views of the layout of commit 775de3c
+.. list-table:: Clock tree delays in the timing views at zero input slew (ps), views of the layout of commit bdd9ecd
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -103,19 +96,13 @@ set by the memories, which hang two trunk levels above the taps.
      - TT
      - FF
    * - ``clk``
-     - 199.3 to 322.8
-     - 161.7 to 265.3
-     - 142.0 to 235.9
+     - 197.0 to 334.4
+     - 158.7 to 274.6
+     - 138.3 to 242.9
    * - ``ring_clk``
-     - 92.6 to 105.9
-     - 69.2 to 80.4
-     - 56.4 to 65.6
-
-On the trunk of commit f0d06e6 ``clk`` read 226.3 to 364.0 ps at SS, and on
-release 1.0 (commit 35ad691) 276.8 to 469.9 ps at SS, 219.1 to 366.2 ps at
-TT and 186.3 to 308.5 ps at FF: the designed clock trunk of release 1.1 with
-its wide upper nets (the specification's Clock plan) takes about 147 ps off
-the latest register at SS.
+     - 62.9 to 71.3
+     - 49.1 to 56.5
+     - 41.6 to 47.6
 
 The two clocks are asynchronous. Nothing in the top may relate them, and every
 crossing is inside the block. In shift mode both clocks run at 10 ns.
@@ -222,11 +209,13 @@ section Power grid gives. The top connects its own straps over every one of
 the M9 straps, since the abstract leaves M9 free of obstructions for that.
 
 The chip's static drop limit is 3% per rail, and the drops of the levels add.
-We give the block 2.0% (12.6 mV at 0.63 V) from its M9 pins to its cells and
-memories, and leave 1.0% (6.3 mV) to the cluster top and the chip down to
-those pins. The release run measured VDD 0.84% (5.85 mV) and VSS 0.85%
-(5.92 mV) with ideal supplies on every M9 strap along its whole length. Its memory power comes from the typical-only Liberty,
-so both figures are estimates.
+All shares here are of the slow corner's 0.63 V. The block takes 2.0%
+(12.6 mV) from its M9 pins to its cells and memories, and leaves 1.0%
+(6.3 mV) to the cluster top and the chip down to those pins. The sign-off
+run of commit bdd9ecd measured 11.1 mV on VDD (1.76%) and 10.1 mV on VSS
+(1.60%), with ideal supplies on every M9 strap along its whole length and
+the workload's power at the typical corner. Its memory power comes from the
+typical-only Liberty, so both figures are estimates.
 
 Reserved tracks and layers
 ==========================
@@ -300,7 +289,7 @@ spread the block's tree within the same 10% band that the 5% derates make, so
 a model within it shows the top nothing that the sign-off does not already
 allow. The floor covers the port wires.
 
-.. list-table:: Largest model minus flat slack by check over the lookup ports, release run of commit 775de3c (ps)
+.. list-table:: Largest model minus flat slack by check over the lookup ports, sign-off run of commit bdd9ecd (ps)
    :header-rows: 1
    :widths: 12 15 15 15 15 14 14
 
@@ -312,48 +301,37 @@ allow. The floor covers the port wires.
      - tolerance ``clk``
      - result
    * - SS
-     - +8.9
-     - +24.2
-     - -9.0
-     - -8.8
-     - 30.2
+     - +8.5
+     - +25.3
+     - -8.5
+     - -7.4
+     - 29.7
      - pass
    * - TT
-     - +6.3
-     - +17.3
-     - -6.4
-     - -5.2
-     - 23.8
+     - +6.8
+     - +18.9
+     - -7.0
+     - -5.7
+     - 23.3
      - pass
    * - FF
-     - +5.5
-     - +13.9
-     - -5.6
-     - -4.8
-     - 20.3
+     - +6.4
+     - +15.0
+     - -6.5
+     - -5.5
+     - 19.8
      - pass
 
-Every other port group passes at every corner too. The largest difference
-outside the lookup ports is +16.8 ps (scan input hold at SS); the ring ports,
-on ``ring_clk`` with its 15 ps floor, differ by at most 3.4 ps. A positive
-figure is a model that reads more slack than the flat sign-off. The input
-hold of the lookup ports is the least conservative figure: the model can
-read it up to 24.2 ps better than flat at SS, so a top that closes hold at
-those inputs with less margin than that has not shown flat hold. The
-tolerance follows the mean arrival, so it is smaller on this trunk (30.2 ps
-at SS) than on release 1.0 (44.2 ps, lookup input hold +26.7 ps, release run
-of commit 35ad691).
-
-In the release run of commit 2ef0584, whose models came from the flow's own
-extraction and whose stand-in gave the block no late derate, lookup input
-hold read 47.3 ps better than flat at SS, over its tolerance, and the
-ring-clock scan ports 15.5 to 24.3 ps off, over their floor.
-
-Without the early derate on the models' delays, the early clock-to-output arcs
-read hold at the outputs up to 55 ps (SS) and 39 ps (FF) better than flat, on
-the layout of commit 2db1dcc. The typical view offered as the fast one fails
-by up to 135.4 ps (read-link output setup) in the release run of commit
-35ad691.
+Every other port group passes at every corner too. Outside the lookup ports
+the largest differences are -25.5 ps (maintenance input setup at SS, the
+model the more pessimistic) and +18.6 ps (scan input hold at SS); the ring
+ports, on ``ring_clk`` with its 15 ps floor, differ by at most 3.9 ps. A
+positive figure is a model that reads more slack than the flat sign-off.
+The input hold of the lookup ports is the least conservative figure: the
+model can read it up to 25.3 ps better than flat at SS, so a top that closes
+hold at those inputs with less margin than that has not shown flat hold.
+The typical view offered as the fast one fails its check, by up to 112.4 ps
+(read-link output setup).
 
 Checks of the views
 ===================
@@ -388,11 +366,13 @@ Checks of the views
        rule check
      - ``trial-route-bad``, the bad abstract of ``check-lef-bad``
 
-In the release run every bad case fails as it must, and every check passes.
-Each check takes seconds. ``make handoff-checks`` runs them all. On the layout of commit
-2db1dcc, left to the router, the 3,626 links of that outline also routed
-without a marker, though the router moved some onto other reserved tracks in
-the margin.
+In the sign-off run of commit bdd9ecd every bad case fails as it must, and
+every check passes but ``check-pins``, which found the committed pin order
+to be that of the earlier layouts: on this layout 1,277 lines of the order
+differ, pins placed elsewhere within their edge shares. The order was written
+again with ``make pin-order`` and committed, and ``make check-pins`` then
+passes on this layout. Each check takes seconds. ``make handoff-checks``
+runs them all.
 
 What was not checked
 ====================

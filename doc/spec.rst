@@ -630,15 +630,12 @@ The targets follow from the budgets at the two corners.
      - at most 10 ps
      - 166 registers in one spot, and the crossings are bounded, not timed
 
-On the routed block of commit 775de3c the own clock report (flow's
-extraction) reads skew between registers that exchange data at 45.1 ps at
-SS, the port registers from -24.6 to +10.3 ps of the mean, the memories
-41.6 ps ahead of the registers' mean at FF (mean over the 36) and
-``ring_clk``'s skew at 9.3 ps, all within their targets; the mean insertion
-is 303.0 ps at SS, over the 300 ps target. On the trunk of commit f0d06e6 it
-read 47.7 ps, -27.1 to +11.0 ps, 45.5 ps, 8.8 ps and 348.3 ps, and on the
-builder's tree of release 1.0 (commit 35ad691) 51.3 ps, -19.0 to +35.7 ps,
-49.2 ps, 6.7 ps and 447.4 ps.
+On the routed block of commit bdd9ecd the own clock report (flow's
+extraction) reads skew between registers that exchange data at 59.7 ps at
+SS, the memories 41.2 ps ahead of the registers' mean at FF (mean over the
+36) and ``ring_clk``'s skew at 3.2 ps, within their targets; the mean
+insertion is 305.7 ps at SS, over the 300 ps target, and the port registers
+lie from -26.1 to +26.6 ps of the mean, 169 of 1,581 over the +15 ps row.
 
 Hold decides the insertion row. A register-to-register path with no logic between
 (a pipeline copy, or a shift path) gets about 26 ps of clock to output at FF.
@@ -652,25 +649,25 @@ behind one gate share its branch and need none. A trunk that reaches every gate
 at one level with less insertion takes most of these cells away: the trunk
 above puts the clock gate right under the tap, so registers behind one tap
 share all but the last stage, and two taps share the trunk down to the
-level where their quarters part. On the routed block of commit 775de3c it
-carries 3,182 hold cells against 8,469 on release 1.0. The routed block
+level where their quarters part. On the routed block of commit bdd9ecd it
+carries 3,871 hold cells. The routed block
 should carry at most 4,200, which ``make hold-report`` judges, and the own
 clock report judges every row of the Clock targets table on the routed
 block's extraction.
 
-The 300 ps insertion row is missed by 3.0 ps. The clock crosses seven cells
+The 300 ps insertion row is missed by 5.7 ps. The clock crosses seven cells
 of about 30 to 50 ps each at SS (the entry, four trunk levels, the tap and
 the gate), and the routed balance slows the early branches toward the 90th
 percentile of the gates' means, since the late ones stand at full size. A
-lower target takes the insertion and the memories' advance down together: at
-the 85th percentile the insertion read 300.3 ps and the memories' advance
-39.8 ps, each row missed. Fewer levels, the memories hung higher and buffers chosen by their
+lower target takes the insertion and the memories' advance down together: on
+the layout of commit 775de3c, at the 85th percentile, the insertion read
+300.3 ps and the memories' advance 39.8 ps, each row missed. Fewer levels, the memories hung higher and buffers chosen by their
 delay at the load were tried and cost more than they gave (run record of the
 wide trunk wires).
 
 .. list-table:: Hold cells by class on the routed block
    :header-rows: 1
-   :widths: 26 8 8 8 8 8 8 26
+   :widths: 22 7 7 7 7 7 7 7 23
 
    * - class (what the hold cell's path ends on)
      - first plan
@@ -679,6 +676,7 @@ wide trunk wires).
      - release 1.0
      - trunk
      - wide trunk
+     - memory checks
      - cause
    * - data pins of registers inside the units
      - 4,099
@@ -687,6 +685,7 @@ wide trunk wires).
      - 3,553
      - 1,217
      - 879
+     - 1,001
      - derate on the unshared clock path
    * - scan inputs, where a chain changes clock leaf
      - 2,628
@@ -695,6 +694,7 @@ wide trunk wires).
      - 2,188
      - 587
      - 594
+     - 604
      - as above
    * - lookup request registers
      - 1,066
@@ -703,6 +703,7 @@ wide trunk wires).
      - 933
      - 975
      - 768
+     - 1,022
      - input delay of 0 against the mean at the minimum
    * - read-link and maintenance-link registers
      - 641
@@ -711,6 +712,7 @@ wide trunk wires).
      - 680
      - 722
      - 691
+     - 750
      - as above
    * - memory inputs
      - 528
@@ -719,6 +721,7 @@ wide trunk wires).
      - 739
      - 112
      - 111
+     - 333
      - on release 1.0 each memory's clock buffer stood beside the hung net's
        driver, up to 99 um from the memory (DR-47); the trunk puts it at the
        memory's clock pin
@@ -729,6 +732,7 @@ wide trunk wires).
      - 376
      - 231
      - 139
+     - 161
      - as the first row
    * - all
      - 9,258
@@ -737,6 +741,7 @@ wide trunk wires).
      - 8,469
      - 3,844
      - 3,182
+     - 3,871
      -
 
 The first plan column counts the routed block of the outline 347.976 x
@@ -745,9 +750,11 @@ the builder. The clock plan column counts the routed block at 62% of commit
 4c65a28, the slew limits column that of commit 2638c03, with the RTL of DR-39
 and DR-40 and the slew and shift limits on the port moves, the release 1.0
 column that of commit 2ec6d22 (the layout of release 1.0), where each memory
-has a clock buffer of its own, the trunk column that of commit f0d06e6, and
+has a clock buffer of its own, the trunk column that of commit f0d06e6,
 the wide trunk column that of commit 775de3c, the designed trunk above with
-its wide upper nets. All six come from ``make hold-report``. On the
+its wide upper nets, and the memory checks column that of commit bdd9ecd,
+with the memories' setup and hold checks at 55 ps and the ECO stage's 31
+delay cells. All seven come from ``make hold-report``. On the
 layout of 2638c03 the tree stage added 6,230 cells and the repair on
 extracted wires about 3,300 more; two memories hung straight on tree nets had
 slowed the branches below them. On release 1.0 the tree stage added 8,005
@@ -757,7 +764,8 @@ and the routed repair about 460. On the trunk the routed repair aims hold at
 cells more than a margin of 8 ps. The port classes keep their counts on the
 trunk, since their budgets, not the clock paths, decide them. The wide trunk
 nets took 45 ps of insertion away, and with it part of the derate on the
-unshared paths: 662 cells fewer than the trunk of f0d06e6.
+unshared paths: 662 cells fewer than the trunk of f0d06e6. The memories'
+hold at 55 ps took the memory inputs from 111 to 333 cells.
 
 ``ring_clk`` enters on the west edge at the central channel and feeds a small
 tree of its own at the west end. The insertion delay of both trees and the port
@@ -1235,6 +1243,10 @@ fast corner adds 8 ps of hold uncertainty. The memories' early clock edge pays
 most of it (Clocks and resets). Hold repair after the tree works to a 4 ps
 margin and may use the kit's delay cells (HB1xp67 to HB4xp67), which the cell
 choice otherwise bars, because one delay cell does the work of several buffers.
+The repair on the routed block aims at 10 ps on the flow's extraction, and an
+ECO stage after it reads hold at FF on the sign-off's kind of extraction and
+puts a delay cell in front of each register or memory input still under
+4 ps.
 
 Shift paths are timed in the functional clock, so they get hold repair too. A
 scan input takes the previous register's output with no logic between, and

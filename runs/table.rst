@@ -61,4 +61,6 @@ hold margin 10 ps, f0d06e6      final         +9.8      0         +10.0      -- 
 wide trunk, q95 (trial)         final         +1.0      0         +10.1      --         0           --        82,353
 wide trunk, q90, 775de3c        global route  -182.0    --        -45.2      20         --          --        82,353
 wide trunk, q90, 775de3c        final         +0.5      0         +10.0      --         0           --        82,353
+memory checks 55 ps, bdd9ecd    global route  -136.6    -9.9      -51.0      31         --          --        82,353
+memory checks 55 ps, bdd9ecd    final         +27.5     0         +10.0      --         0           --        82,353
 ==============================  ============  ========  ========  =========  =========  ==========  ========  ===========
