@@ -244,6 +244,67 @@ proc quarter_tree {items level} {
   return $input
 }
 
+# A quarter can straddle a memory column, and its tap, placed amid its
+# gates, then stands far from some of them. A gate farther from its tap
+# than the reach (um) goes onto the nearest tap that stands at most half
+# as far and drives fewer than the most gates; every gate stays at the
+# same depth, since all taps are one level.
+proc nearest_taps {reach most} {
+  set taps {}
+  foreach input [dict get $::trunk_levels 0] {
+    set output [[[lindex $input 0] getInst] findITerm Y]
+    set net [$output getNet]
+    set count 0
+    foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr count } }
+    dict set taps [$net getName] [list $net {*}[lrange $input 1 2] $count]
+  }
+  set moved 0
+  dict for {name tap} $taps {
+    lassign $tap net x y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [iterm_location $iterm] gx gy
+      set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+      if {$distance <= $reach} continue
+      set best ""
+      set best_distance [expr {$distance / 2.0}]
+      dict for {other entry} $taps {
+        lassign $entry - ox oy count
+        set d [expr {abs($gx - $ox) + abs($gy - $oy)}]
+        if {$other ne $name && $count < $most && $d < $best_distance} {
+          set best $other
+          set best_distance $d
+        }
+      }
+      if {$best eq ""} continue
+      lassign [dict get $taps $best] target
+      $iterm disconnect
+      $iterm connect $target
+      dict set taps $best [lreplace [dict get $taps $best] 3 3 [expr {[lindex [dict get $taps $best] 3] + 1}]]
+      dict set taps $name [lreplace [dict get $taps $name] 3 3 [expr {[lindex [dict get $taps $name] 3] - 1}]]
+      incr moved
+    }
+  }
+  # A tap left with no gate goes.
+  set removed 0
+  set kept {}
+  foreach input [dict get $::trunk_levels 0] {
+    set inst [[lindex $input 0] getInst]
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] > 1} {
+      lappend kept $input
+      continue
+    }
+    [lindex $input 0] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  dict set ::trunk_levels 0 $kept
+  puts "Clock trunk: $moved gates more than $reach um from their tap onto a nearer one, $removed taps left with none removed"
+  return $moved
+}
+
 # TRUNK
 proc build_clock_trunk {root_net memories} {
   lassign [trunk_sinks $root_net] gates registers
@@ -256,6 +317,7 @@ proc build_clock_trunk {root_net memories} {
   while {[llength $sinks] > $::trunk_tap_size * (4 ** $levels)} { incr levels }
   set ::trunk_levels {}
   set top [quarter_tree $sinks $levels]
+  nearest_taps $::trunk_tap_reach $::trunk_tap_most
 
   # Memories hang on the nets two levels above the taps, each on a buffer
   # of its own just outside the memory's edge at its clock pin, since 25 fF

@@ -6,6 +6,10 @@ set trunk_entry_buffer BUFx24_ASAP7_75t_SL
 # By level above the gates, taps first.
 set trunk_level_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set trunk_tap_size 16
+# A gate farther from its tap than the reach (um) moves onto a tap at most
+# half as far that drives fewer than the most gates.
+set trunk_tap_reach 20
+set trunk_tap_most 24
 set trunk_gate_buffer BUFx6f_ASAP7_75t_L
 set trunk_leaf_size 24
 set trunk_leaf_span 25
