@@ -581,6 +581,8 @@ proc balance_routed_trunk {levels rounds tolerance spef} {
       if {$target eq ""} {
         set sorted [lsort -real [dict values $means]]
         set target [lindex $sorted [expr {min([llength $sorted] - 1, int([llength $sorted] * $::routed_balance_quantile))}]]
+        puts "Clock trunk, routed: gate means at quantiles 0.5 to 0.95: [lmap q {0.5 0.6 0.7 0.75 0.8 0.85 0.9 0.95} {
+          format %.1f [lindex $sorted [expr {int([llength $sorted] * $q)}]] }]"
       }
       set errors {}
       dict for {gate mean} $means {
@@ -639,7 +641,7 @@ proc balance_routed_trunk {levels rounds tolerance spef} {
   }
   set spread [lsort -real [lmap {gate mean} [group_means $groups] { expr {$mean - $target - [dict get $offsets $gate]} }]]
   puts [format "Clock trunk, routed: gates %+.1f to %+.1f ps from their targets" [lindex $spread 0] [lindex $spread end]]
-  lift_port_gates $groups
+  lift_port_gates $groups $spef
 }
 
 # Puts count delay buffers in a chain ahead of a trunk cell's input, beside
@@ -708,28 +710,107 @@ proc limit_trunk_slews {} {
 }
 
 # PORT GATES ON THE ROUTED BLOCK
-# A gate of port registers that stays later than the port window allows
-# at full size, since its whole branch is late, moves onto an earlier tap
-# within reach, or onto its tap's input net, whichever puts its registers
-# nearest the mean while they stay above the window's floor (slow corner,
-# late edges, against the mean; the tap's output arrival stands for the
-# new one).
-proc lift_port_gates {groups} {
+# A gate of port registers that stays later than the lift figure at full
+# size, since its whole branch is late, is lifted: by a buffer of its own
+# beside it, fed from its tap's input net, or else by a move onto an
+# earlier tap's net within reach, whichever puts its registers nearest the
+# mean while they stay above the floor (slow corner, late edges, against
+# the mean). The shift is counted from the gate's clock pin arrival now,
+# not from its tap's output: a new net is foreseen to arrive as its
+# nearest pin does, plus the wire from there at the delay per um that the
+# taps' own nets show. A net takes one gate a round, since each adds load
+# to all on it. Each round is routed and extracted, and a move after which
+# the gate's registers are no earlier than before, or after which the
+# latest port gate on its new net is later than the latest there before
+# and past the lift figure, is taken back and not tried again.
+proc lift_port_gates {groups spef} {
   set edge $::arrival_edge
   set ::arrival_edge late
-  lassign [register_arrivals] means registers
-  set mean [dict get $means clk]
   set ports {}
   foreach name [port_registers] { dict set ports $name 1 }
-  set taps {}
-  foreach inst [[block] getInsts] {
-    if {[regexp {^clktap\d*$} [$inst getName]]} {
-      lassign [iterm_location [$inst findITerm Y]] x y
-      lappend taps [list [[$inst findITerm Y] getNet] $x $y [get_property [get_pins [timer_name $inst]/Y] arrival_max_rise] \
-        [output_slew $inst]]
+  set tried {}
+  for {set round 0} {$round < $::routed_port_rounds} {incr round} {
+    set before [port_gate_offsets $groups $ports]
+    set moves [port_gate_moves $before $tried]
+    if {![llength $moves]} break
+    global_route -start_incremental
+    foreach move $moves {
+      lassign $move gate pin old new text master
+      if {$master eq ""} {
+        $pin disconnect
+        $pin connect $new
+      } else {
+        own_buffer $pin $new $master
+      }
+      puts "Clock trunk, routed: round $round, port gate $text"
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer \
+      -output_drc $::drc_report
+    read_routed_parasitics $spef
+
+    # A move pays if the latest of the gate and the other port gates on
+    # its new net is earlier than before, or within the lift figure;
+    # otherwise it is taken back.
+    set after [port_gate_offsets $groups $ports]
+    set back {}
+    foreach move $moves {
+      lassign $move gate pin old new text master
+      set new [$pin getNet]
+      set was [lindex [dict get $before $gate] 1]
+      set now [lindex [dict get $after $gate] 1]
+      set worst_before $was
+      set worst_after $now
+      dict for {other offsets} $after {
+        if {$other eq $gate || [[port_gate_clock_pin $other] getNet] ne $new} continue
+        set worst_before [expr {max($worst_before, [lindex [dict get $before $other] 1])}]
+        set worst_after [expr {max($worst_after, [lindex $offsets 1])}]
+      }
+      if {$now < $was && ($worst_after < $worst_before || $worst_after <= $::routed_port_lift)} {
+        puts [format "Clock trunk, routed: port gate %s kept, %+.1f ps, was %+.1f" $gate $now $was]
+        continue
+      }
+      puts [format "Clock trunk, routed: port gate %s taken back, %+.1f ps, was %+.1f; latest on the net %+.1f, was %+.1f" \
+        $gate $now $was $worst_after $worst_before]
+      lappend back $move
+      dict lappend tried $gate [expr {$master eq "" ? $new : $master}]
+    }
+    if {[llength $back]} {
+      global_route -start_incremental
+      foreach move $back {
+        lassign $move gate pin old new text master
+        if {$master eq ""} {
+          $pin disconnect
+          $pin connect $old
+        } else {
+          drop_own_buffer $pin $old
+        }
+      }
+      global_route -end_incremental
+      detailed_route -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer \
+        -output_drc $::drc_report
+      read_routed_parasitics $spef
     }
   }
-  set moves {}
+  set lates [lmap {gate offsets} [port_gate_offsets $groups $ports] { lindex $offsets 1 }]
+  if {[llength $lates]} {
+    puts [format "Clock trunk, routed: port gates %+.1f to %+.1f ps from the mean" \
+      [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates]]
+  }
+  set ::arrival_edge $edge
+}
+
+proc port_gate_clock_pin {gate} {
+  set inst [[block] findInst $gate]
+  $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+# The earliest and latest of each gate's port registers against the mean.
+proc port_gate_offsets {groups ports} {
+  lassign [register_arrivals] means registers
+  set mean [dict get $means clk]
+  set result {}
   dict for {gate pins} $groups {
     set offsets {}
     foreach pin $pins {
@@ -738,52 +819,168 @@ proc lift_port_gates {groups} {
         lappend offsets [expr {[lindex [dict get $registers $name] 1] - $mean}]
       }
     }
-    if {![llength $offsets]} continue
-    set late [tcl::mathfunc::max {*}$offsets]
-    set early [tcl::mathfunc::min {*}$offsets]
-    if {$late <= $::routed_port_lift} continue
-    set inst [[block] findInst $gate]
-    set clock_pin [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-    set tap [[clock_driver [$clock_pin getNet]] getInst]
-    if {![string match clktap* [$tap getName]]} continue
-    set now [get_property [get_pins [timer_name $tap]/Y] arrival_max_rise]
-    lassign [iterm_location $clock_pin] gx gy
-    set candidates [list [list [[$tap findITerm A] getNet] [get_property [get_pins [timer_name $tap]/A] arrival_max_rise]]]
-    foreach entry $taps {
-      lassign $entry net x y time slew
-      if {abs($x - $gx) + abs($y - $gy) <= $::routed_port_reach && $time < $now \
-          && $slew <= $::routed_balance_slew_limit - 10} { lappend candidates [list $net $time] }
+    if {[llength $offsets]} {
+      dict set result $gate [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
     }
+  }
+  return $result
+}
+
+# The moves of a round, latest gate first, each onto a net that no other
+# move of the round takes: {gate clock_pin old_net new_net text}.
+proc port_gate_moves {offsets tried} {
+  set slope [tap_wire_slope]
+  # Each tap offers its output net and its input net.
+  set taps {}
+  foreach inst [[block] getInsts] {
+    if {[regexp {^clktap\d*$} [$inst getName]]} {
+      lassign [iterm_location [$inst findITerm Y]] x y
+      lappend taps [list [[$inst findITerm Y] getNet] $x $y [output_slew $inst]]
+      set input [[$inst findITerm A] getNet]
+      lappend taps [list $input $x $y [net_clock_slew $input]]
+    }
+  }
+  set taken {}
+  set moves {}
+  foreach {gate range} [lsort -stride 2 -index {1 1} -real -decreasing $offsets] {
+    lassign $range early late
+    if {$late <= $::routed_port_lift} continue
+    set clock_pin [port_gate_clock_pin $gate]
+    set old [$clock_pin getNet]
+    set tap [[clock_driver $old] getInst]
+    if {![string match clktap* [$tap getName]]} continue
+    set now [get_property [get_pins [pin_name $clock_pin]] arrival_max_rise]
+    lassign [iterm_location $clock_pin] gx gy
+    set nets [list [[$tap findITerm A] getNet]]
+    foreach entry $taps {
+      lassign $entry net x y slew
+      if {abs($x - $gx) + abs($y - $gy) <= $::routed_port_reach && $slew <= $::routed_balance_slew_limit - 10
+          && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+    # A buffer of its own beside the gate, fed from its tap's input net,
+    # drives it alone: the gate gives up its tap's load and wire but keeps
+    # its depth, and other gates' nets take no load. The timer reads the
+    # trial buffer without wires; the wire from the feed is added as above.
     set best ""
     set best_error inf
-    foreach candidate $candidates {
-      lassign $candidate net time
+    set master ""
+    set feed [[$tap findITerm A] getNet]
+    lassign [arrival_on_net $feed $gx $gy $slope 1] - distance
+    foreach candidate $::routed_port_buffers {
+      if {[dict exists $taken $feed] || ([dict exists $tried $gate] && $candidate in [dict get $tried $gate])} continue
+      own_buffer $clock_pin $feed $candidate
+      set time [expr {[get_property [get_pins [pin_name $clock_pin]] arrival_max_rise] + $slope * $distance}]
+      drop_own_buffer $clock_pin $old
       set shift [expr {$time - $now}]
-      if {$early + $shift < $::routed_port_floor || $late + $shift > $::routed_port_lift} continue
+      if {$shift >= 0 || $early + $shift < $::routed_port_floor || $late + $shift > $::routed_port_lift} continue
       set error [expr {abs(($late + $early) / 2.0 + $shift)}]
       if {$error < $best_error} {
-        set best $candidate
+        set best [list $feed $shift]
         set best_error $error
+        set master $candidate
+      }
+    }
+    # Else an earlier net in reach takes it.
+    if {$best eq ""} {
+      foreach net $nets {
+        if {$net eq $old || [dict exists $taken $net]} continue
+        if {[dict exists $tried $gate] && $net in [dict get $tried $gate]} continue
+        set shift [expr {[arrival_on_net $net $gx $gy $slope] - $now}]
+        if {$shift >= 0 || $early + $shift < $::routed_port_floor || $late + $shift > $::routed_port_lift} continue
+        set error [expr {abs(($late + $early) / 2.0 + $shift)}]
+        if {$error < $best_error} {
+          set best [list $net $shift]
+          set best_error $error
+        }
       }
     }
     if {$best eq ""} {
-      puts [format "Clock trunk, routed: port gate %s stays at %+.1f ps, with no earlier net in reach" [timer_name $inst] $late]
+      puts [format "Clock trunk, routed: port gate %s stays at %+.1f ps, with no earlier net in reach" $gate $late]
       continue
     }
-    lassign $best net time
-    lappend moves [list $clock_pin $net [format "%s from %+.1f to about %+.1f ps, onto %s" [timer_name $inst] $late \
-      [expr {$late + $time - $now}] [$net getName]]]
+    lassign $best net shift
+    dict set taken $net 1
+    set onto [expr {$master eq "" ? [$net getName] : "a $master of its own on [$net getName]"}]
+    lappend moves [list $gate $clock_pin $old $net [format "%s from %+.1f to about %+.1f ps, onto %s" $gate $late \
+      [expr {$late + $shift}] $onto] $master]
   }
-  set ::arrival_edge $edge
-  if {![llength $moves]} return
-  global_route -start_incremental
-  foreach move $moves {
-    lassign $move pin net text
-    $pin disconnect
-    $pin connect $net
-    puts "Clock trunk, routed: port gate $text"
+  return $moves
+}
+
+# A buffer beside a gate's clock pin, fed from the given net, that drives
+# the pin alone.
+proc own_buffer {pin feed master} {
+  set name clkport[incr ::port_buffer_count]
+  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create [block] ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $feed
+  [$inst findITerm Y] connect $net
+  lassign [iterm_location $pin] x y
+  place_at $inst [list $x [expr {$y + 0.27}]]
+  $pin disconnect
+  $pin connect $net
+  return $inst
+}
+
+proc drop_own_buffer {pin old} {
+  set net [$pin getNet]
+  set inst [[clock_driver $net] getInst]
+  $pin disconnect
+  $pin connect $old
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+# Clock wire delay per um on the routed block: the slope of the arrival at
+# the loads of the taps' output nets against their distance from the tap,
+# fitted by least squares.
+proc tap_wire_slope {} {
+  set count 0
+  set sx 0.0
+  set sy 0.0
+  set sxx 0.0
+  set sxy 0.0
+  foreach inst [[block] getInsts] {
+    if {![regexp {^clktap\d*$} [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    set start [get_property [get_pins [pin_name $output]] arrival_max_rise]
+    lassign [iterm_location $output] x0 y0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [iterm_location $iterm] x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      set delay [expr {[get_property [get_pins [pin_name $iterm]] arrival_max_rise] - $start}]
+      incr count
+      set sx [expr {$sx + $distance}]
+      set sy [expr {$sy + $delay}]
+      set sxx [expr {$sxx + $distance * $distance}]
+      set sxy [expr {$sxy + $distance * $delay}]
+    }
   }
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer \
-    -output_drc $::drc_report
+  set spread [expr {$count * $sxx - $sx * $sx}]
+  if {$count < 2 || $spread <= 0} { error "clock trunk: no tap loads to fit the wire delay on" }
+  set slope [expr {($count * $sxy - $sx * $sy) / $spread}]
+  puts [format "Clock trunk, routed: tap wires %.3f ps/um over %d loads" $slope $count]
+  return [expr {max($slope, 0.0)}]
+}
+
+# The late arrival that a clock pin at (x, y) would see on a net: that of
+# the net's driver or load nearest in time and wire, plus the wire from
+# there.
+proc arrival_on_net {net x y slope {with_distance 0}} {
+  set best inf
+  set best_distance 0.0
+  foreach iterm [$net getITerms] {
+    lassign [iterm_location $iterm] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    set time [expr {[get_property [get_pins [pin_name $iterm]] arrival_max_rise] + $slope * $distance}]
+    if {$time < $best} {
+      set best $time
+      set best_distance $distance
+    }
+  }
+  return [expr {$with_distance ? [list $best $best_distance] : $best}]
 }

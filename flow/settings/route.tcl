@@ -40,10 +40,15 @@ set routed_balance_slew_limit 75
 set routed_delay_buffer BUFx2_ASAP7_75t_L
 set routed_delay_step 15
 # A gate of port registers later than this against the mean (ps, slow
-# corner, late edge) moves onto an earlier tap within the reach (um), or
-# onto its tap's input net, if its registers then stay between the floor
-# and this figure. The specification's window is -30 to +15 ps at the mean
-# edge, and routing moves arrivals after the move by a few ps.
+# corner, late edge) gets a buffer of its own beside it, fed from its
+# tap's input net, the one of these buffers that centres its registers
+# best; with none that fits, it moves onto an earlier tap's net within
+# the reach (um). Either way its registers must stay between the floor and
+# this figure. The specification's window is -30 to +15 ps at the mean
+# edge, and routing moves arrivals after a move by a few ps. Moves go in
+# up to this many rounds, each routed, extracted and measured.
 set routed_port_lift 11
-set routed_port_floor -25
+set routed_port_floor -27
 set routed_port_reach 40
+set routed_port_rounds 4
+set routed_port_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
