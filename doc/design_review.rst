@@ -8,7 +8,7 @@ timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Only faults that could be shown with a failing case are
 kept. DR-1 to DR-13 come from the first review of the plan, DR-14 to DR-19 from a
 second review of the revised plan, DR-20 to DR-27 were found while the
-specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, DR-30 from the first routed runs, DR-31 to DR-35 from the whole sign-off run and the closure work after it, DR-36 to DR-44 from the gate-level maint run and the mutants that survived it, DR-45 to DR-49 from reading the release 1.0 layout and its reports, DR-50 to DR-52 from the designed clock trunk's layouts, DR-53 to DR-55 from the work on its insertion, and DR-56 to DR-59 from a reset sweep of the ring, a reading of the flow gates and constraints, and the first sign-off of the layout that mends them. The fixes are part of the Ratnapura-PTW specification
+specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, DR-30 from the first routed runs, DR-31 to DR-35 from the whole sign-off run and the closure work after it, DR-36 to DR-44 from the gate-level maint run and the mutants that survived it, DR-45 to DR-49 from reading the release 1.0 layout and its reports, DR-50 to DR-52 from the designed clock trunk's layouts, DR-53 to DR-55 from the work on its insertion, DR-56 to DR-59 from a reset sweep of the ring, a reading of the flow gates and constraints, and the first sign-off of the layout that mends them, and DR-60 to DR-62 from reading that layout's clock tree and global route against the layout before it. The fixes are part of the Ratnapura-PTW specification
 and the interface specification. A later change to the architecture gets the
 same review.
 
@@ -596,9 +596,9 @@ variant named beside a model is one that brings the fault back and must fail.
        after the tree corrected it.
      - The designed trunk aims port gates 8 to 15 ps early, is sized again
        on the routed block's extraction at the end of the route stage, and
-       then moves each gate of port registers still over 11 ps late onto an
-       earlier tap within 40 um, reading the routed extraction (run record
-       of the clock trunk balanced on the routed block).
+       then lifts each gate of port registers still over 11 ps late, reading
+       the routed extraction (run record of the clock trunk balanced on the
+       routed block); how the lift measures is DR-60.
      - ``make clock-report`` row port_window
    * - DR-47
      - moderate
@@ -620,8 +620,10 @@ variant named beside a model is one that brings the fault back and must fail.
      - Not fixed: 25 edges on release 1.0, 16 markers on the trunk layout of
        commit ff8d191, 20 at the first global route of the wide-trunk layout
        (commit 775de3c), in the central channel's rows just above the south
-       row's memories, and 31 on the layout of commit bdd9ecd, most at bank
-       2's east memory column and above it to the north edge. Three attempts judged at global route, none
+       row's memories, 31 on the layout of commit bdd9ecd, most at bank 2's
+       east memory column and above it to the north edge (DR-62), and 25 on
+       the layout of commit 2064a88, where the gates moved to nearer taps
+       took the long tap wires out of the north strip. Three attempts judged at global route, none
        kept: a macro halo of 2.16 um (164 markers), placement density 0.68
        (27) and routability-driven placement (20) (run record of the wide
        trunk wires); earlier ones are in the run records of the layer
@@ -685,8 +687,12 @@ variant named beside a model is one that brings the fault back and must fail.
      - The nets from the entry down to level 2 route on a wide rule (0.12 um
        on M5, 0.16 um on M6): 303.0 ps with the routed balance's target at
        the 90th percentile (commit 775de3c), 305.7 ps on the layout of
-       commit bdd9ecd. The row stays open; thirteen attempts are in the run
-       record of the wide trunk wires.
+       commit bdd9ecd and 307.6 ps on that of commit 2064a88, where the
+       gates' means entering the routed balance came 2 ps later with the
+       nearest taps (DR-61). The row stays open; thirteen attempts are in
+       the run record of the wide trunk wires, and one more (the target at
+       the 80th percentile, 303.4 ps with the memories 38.9 ps ahead) in the
+       run record of the port lift and the nearest taps.
      - ``make clock-report`` row clk_insertion
    * - DR-54
      - minor
@@ -748,6 +754,48 @@ variant named beside a model is one that brings the fault back and must fail.
        delay cell, and puts a port buffer in front of any port load that is
        not a buffer; the flow gates the port buffers.
      - sign-off ``slack``, ``electrical``; flow gate ``port-buffers``
+   * - DR-60
+     - major
+     - The routed lift of late port gates took the new tap's output arrival
+       as the gate's new arrival, which left out the wire from that tap to
+       the gate (up to the 40 um reach) and the load that the moves added
+       (five gates onto one tap in one pass), and counted the shift from the
+       gate's tap rather than its own clock pin. On the layout of commit
+       bdd9ecd a gate moved from +11.4 ps ended at +26.6 ps, and 169 of
+       1,581 port registers lay outside the -30 to +15 ps row.
+     - The shift counts from the gate's clock pin arrival, a new net is
+       foreseen at its nearest pin plus the fitted wire delay, a late gate
+       first gets a buffer of its own fed from its tap's input net, a net
+       takes one gate a round, and each round is routed, extracted and
+       measured, a move that leaves the gate no earlier being taken back:
+       -23.2 to +14.6 ps, none outside, on the layout of commit 2064a88.
+     - ``make clock-report`` row port_window
+   * - DR-61
+     - moderate
+     - A quarter of the trunk's sinks can straddle a memory column, so its
+       tap stood far from some of its gates: 23 gates 40 um or more from
+       their tap on the layout of commit bdd9ecd (5 on 775de3c), among them
+       the gate of the block's latest register (343.1 ps at SS), which set
+       the skew row at 60.2 ps once the port gates were mended.
+     - A gate more than 20 um from its tap goes onto the nearest tap at most
+       half as far that drives fewer than 24 gates; none stands 40 um away
+       and skew reads 44.0 ps on the layout of commit 2064a88.
+     - ``make clock-report`` row clk_skew
+   * - DR-62
+     - minor
+     - Nothing in the flow keeps a lookup port's registers under its pins,
+       where the plan has the ports' logic line the north edge in core
+       order: on the layout of commit bdd9ecd port 2's response registers
+       stood at x = 185 to 255 um against its pins at 86 to 129 um, and their
+       wires ran along the north strip past bank 2's east memory edge, where
+       12 of the 31 global-route markers stood.
+     - Not fixed. Regions that held each port's registers in its eighth of
+       the strip left a scan chain ending across the die from its pin
+       (setup -291.6 ps at placement) and 3,759 markers; placing the pins
+       again after global placement gave 22 markers but 318.3 ps of
+       insertion (run record of the port lift and the nearest taps). With
+       the nearest taps the strip holds 4 of the 25 markers.
+     - flow gate ``route-overflow``
 
 Checked and found sound in the same reviews: the port, descriptor and request
 bit budgets, the reversible set-index fold, the parity of fixed responses and

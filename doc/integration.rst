@@ -9,7 +9,7 @@ interface specification, and the floorplan, clocking and power grid in the
 Ratnapura-PTW specification.
 
 Every figure below names the run it comes from. The clock figures come from
-the sign-off run of commit bdd9ecd (SIGNOFF PASS; not released, since rows
+the sign-off run of commit 2064a88 (SIGNOFF PASS; not released, since rows
 stand in ``signoff/pending``) and the views of that run; the model checks'
 table names its run.
 
@@ -58,7 +58,7 @@ budgets count from the mean clock arrival at the block's registers, so the
 cluster top must clock each port's partner registers at the block's clock pin
 arrival plus that mean. This is the one figure that the top balances to.
 
-.. list-table:: Mean register arrival from the clock pin, sign-off run of commit bdd9ecd
+.. list-table:: Mean register arrival from the clock pin, sign-off run of commit 2064a88
    :header-rows: 1
    :widths: 16 14 14 14 42
 
@@ -68,15 +68,15 @@ arrival plus that mean. This is the one figure that the top balances to.
      - FF (ps)
      - reference register at SS
    * - ``clk``
-     - 297.1
-     - 232.8
-     - 197.8
-     - ``u_walk.u_read_link.done_q[5]``
+     - 301.9
+     - 236.4
+     - 200.8
+     - ``g_bank[6].u_bank.u_host_key.q[32]``
    * - ``ring_clk``
-     - 81.4
-     - 61.7
-     - 50.7
-     - ``u_ring_regs.u_node.in_data[17]``
+     - 81.7
+     - 61.9
+     - 50.8
+     - ``u_ring_reset.u_sync.stage1``
 
 The sign-off times a port's budget from its reference register late on both
 sides of a setup check and early on both sides of a hold check. On the layout
@@ -87,7 +87,7 @@ timed); it was not measured again on the trunk layouts.
 The timing models carry the whole tree as clock tree delays. The least one is
 set by the memories, which hang two trunk levels above the taps.
 
-.. list-table:: Clock tree delays in the timing views at zero input slew (ps), views of the layout of commit bdd9ecd
+.. list-table:: Clock tree delays in the timing views at zero input slew (ps), views of the layout of commit 2064a88
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -96,13 +96,13 @@ set by the memories, which hang two trunk levels above the taps.
      - TT
      - FF
    * - ``clk``
-     - 197.0 to 334.4
-     - 158.7 to 274.6
-     - 138.3 to 242.9
+     - 197.0 to 314.6
+     - 159.5 to 256.1
+     - 139.1 to 226.6
    * - ``ring_clk``
-     - 62.9 to 71.3
-     - 49.1 to 56.5
-     - 41.6 to 47.6
+     - 63.1 to 70.3
+     - 49.1 to 55.4
+     - 41.6 to 46.6
 
 The two clocks are asynchronous. Nothing in the top may relate them, and every
 crossing is inside the block. In shift mode both clocks run at 10 ns.
@@ -212,8 +212,8 @@ The chip's static drop limit is 3% per rail, and the drops of the levels add.
 All shares here are of the slow corner's 0.63 V. The block takes 2.0%
 (12.6 mV) from its M9 pins to its cells and memories, and leaves 1.0%
 (6.3 mV) to the cluster top and the chip down to those pins. The sign-off
-run of commit bdd9ecd measured 11.1 mV on VDD (1.76%) and 10.1 mV on VSS
-(1.60%), with ideal supplies on every M9 strap along its whole length and
+run of commit 2064a88 measured 11.6 mV on VDD (1.84%) and 8.7 mV on VSS
+(1.39%), with ideal supplies on every M9 strap along its whole length and
 the workload's power at the typical corner. Its memory power comes from the
 typical-only Liberty, so both figures are estimates.
 
@@ -289,7 +289,7 @@ spread the block's tree within the same 10% band that the 5% derates make, so
 a model within it shows the top nothing that the sign-off does not already
 allow. The floor covers the port wires.
 
-.. list-table:: Largest model minus flat slack by check over the lookup ports, sign-off run of commit bdd9ecd (ps)
+.. list-table:: Largest model minus flat slack by check over the lookup ports, sign-off run of commit 2064a88 (ps)
    :header-rows: 1
    :widths: 12 15 15 15 15 14 14
 
@@ -301,37 +301,46 @@ allow. The floor covers the port wires.
      - tolerance ``clk``
      - result
    * - SS
-     - +8.5
-     - +25.3
-     - -8.5
-     - -7.4
-     - 29.7
+     - +8.9
+     - +23.3
+     - -8.6
+     - -7.6
+     - 30.2
      - pass
    * - TT
-     - +6.8
-     - +18.9
-     - -7.0
-     - -5.7
-     - 23.3
+     - +6.5
+     - +17.6
+     - -6.5
+     - -5.2
+     - 23.6
      - pass
    * - FF
-     - +6.4
-     - +15.0
-     - -6.5
+     - +5.5
+     - +13.8
      - -5.5
-     - 19.8
+     - -4.5
+     - 20.1
      - pass
 
-Every other port group passes at every corner too. Outside the lookup ports
-the largest differences are -25.5 ps (maintenance input setup at SS, the
-model the more pessimistic) and +18.6 ps (scan input hold at SS); the ring
-ports, on ``ring_clk`` with its 15 ps floor, differ by at most 3.9 ps. A
-positive figure is a model that reads more slack than the flat sign-off.
-The input hold of the lookup ports is the least conservative figure: the
-model can read it up to 25.3 ps better than flat at SS, so a top that closes
-hold at those inputs with less margin than that has not shown flat hold.
-The typical view offered as the fast one fails its check, by up to 112.4 ps
-(read-link output setup).
+Every other port group passes at TT and FF. At SS the check fails on two
+inputs, ``rd_rsp_valid`` (model 275.5 ps against a flat figure of 320.7 ps)
+and ``mnt_rsp_ready`` (222.5 against 261.0), tolerance 30.2 ps. Their flat
+figures are not their worst paths: the check reads the sign-off's timing
+table, which gives each endpoint only its worst start point, and on this
+layout the read-link gate enables and the maintenance state register that
+these ports reach have another register as their worst start. The flow's
+timer on the views' extraction and constraints reads the two ports at 266.9
+and 213.9 ps, each 8.6 ps under the model, as the other input groups are at
++5 to +9 ps; ``rd_req_credit`` has no flat figure of its own for the same
+reason and is not compared. Outside the lookup ports the other largest
+difference is +16.4 ps (scan input hold at SS); the ring ports, on
+``ring_clk`` with its 15 ps floor, differ by at most 3.9 ps. A positive
+figure is a model that reads more slack than the flat sign-off. The input
+hold of the lookup ports is the least conservative figure: the model can
+read it up to 23.3 ps better than flat at SS, so a top that closes hold at
+those inputs with less margin than that has not shown flat hold. The typical
+view offered as the fast one fails its check, by up to 119.9 ps (read-link
+output setup).
 
 Checks of the views
 ===================
@@ -366,12 +375,10 @@ Checks of the views
        rule check
      - ``trial-route-bad``, the bad abstract of ``check-lef-bad``
 
-In the sign-off run of commit bdd9ecd every bad case fails as it must, and
-every check passes but ``check-pins``, which found the committed pin order
-to be that of the earlier layouts: on this layout 1,277 lines of the order
-differ, pins placed elsewhere within their edge shares. The order was written
-again with ``make pin-order`` and committed, and ``make check-pins`` then
-passes on this layout. Each check takes seconds. ``make handoff-checks``
+In the sign-off run of commit 2064a88 every bad case fails as it must, and
+every check passes but ``check-model`` at SS, on the two ports above. The
+committed pin order is that of this layout (its floorplan places the pins as
+the layout of commit bdd9ecd did). Each check takes seconds. ``make handoff-checks``
 runs them all.
 
 What was not checked

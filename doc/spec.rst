@@ -548,11 +548,11 @@ columns. The tree builder builds only ``ring_clk``.
 - **Gates.** A clock gate whose registers lie apart is copied for each
   compact group of them, at most 24 registers within 25 um (groups halved at
   the median of their wider side), on the same enable and test nets, and
-  placed amid its group. The 202 gates of the RTL become 3,273 gates and
-  copies; the 2,196 registers on no gate get 243 gate buffers (BUFx6f) the
+  placed amid its group. The 202 gates of the RTL become 3,233 gates and
+  copies; the 2,486 registers on no gate get 252 gate buffers (BUFx6f) the
   same way. Each gate is sized for its registers and the wire to them, from
   ICGx2 to ICGx5, so it drives its group without a buffer below it.
-- **Trunk.** The 3,516 gates and gate buffers are split into quarters at
+- **Trunk.** The 3,485 gates and gate buffers are split into quarters at
   the medians of their spread, four times over, down to 256 taps of at most
   16 gates. Each trunk buffer stands at the centroid of the inputs below it:
   BUFx12f taps, BUFx16f on levels 1 and 2, BUFx24 on levels 3 and 4. The
@@ -567,6 +567,13 @@ columns. The tree builder builds only ``ring_clk``.
   about 290 um to the taps beside the central channel and about 400 um to
   those along the north edge, where a quarter's buffers stand at the
   centroid of loads spread along the edge and the path doubles back.
+- **Nearest taps.** A quarter can straddle a memory column, and its tap then
+  stands far from some of its gates. A gate more than 20 um from its tap
+  goes onto the nearest tap that stands at most half as far and drives fewer
+  than 24 gates, and a tap left with no gate is removed: 79 gates and 2 taps
+  on the layout of commit 2064a88, after which no gate stands 40 um or more
+  from its tap (23 did on the layout of commit bdd9ecd). All taps are one
+  level, so every gate keeps its depth.
 - **Memories.** Each memory hangs on the level-2 net nearest its clock pin
   through a BUFx16f of its own, 1.5 um outside the macro edge at the pin, so
   that its edge comes two levels before the registers around it and its
@@ -590,11 +597,17 @@ columns. The tree builder builds only ``ring_clk``.
   buffer that can go no slower, at the foot of its ladder or at the slew
   limit, gets a BUFx2 delay buffer ahead of its input for each 15 ps that it
   is early, two at most.
-- **Port registers.** A gate of port registers still more than 11 ps after
-  the mean (late edges at SS) moves onto an earlier tap within 40 um whose
-  slew has room, or onto its tap's input net, whichever brings its registers
-  nearest the mean while they stay above -25 ps. On the routed block the
-  move reads the routed extraction.
+- **Port registers.** On the routed block, a gate of port registers still
+  more than 11 ps after the mean (late edges at SS) gets a buffer of its own
+  beside it, fed from its tap's input net, in the size from BUFx2 to BUFx6f
+  that brings its registers nearest the mean while they stay above -27 ps;
+  with none that fits, it moves onto an earlier tap's net within 40 um. The
+  shift counts from the gate's own clock pin arrival, and a new net is
+  foreseen to arrive as its nearest pin does plus the wire from there at the
+  delay per um that the taps' nets show. A net takes one gate a round, and
+  each of up to four rounds is routed and extracted: a move that leaves the
+  gate no earlier, or the latest port gate on its new net later than before
+  and past 11 ps, is taken back.
 - Each scan chain is restitched leaf by leaf (Test), with the leaves under
   one tap, and the taps under one trunk buffer, next to each other, so that
   a shift path mostly shares the clock down to a tap. It starts and ends on
@@ -630,12 +643,12 @@ The targets follow from the budgets at the two corners.
      - at most 10 ps
      - 166 registers in one spot, and the crossings are bounded, not timed
 
-On the routed block of commit bdd9ecd the own clock report (flow's
-extraction) reads skew between registers that exchange data at 59.7 ps at
-SS, the memories 41.2 ps ahead of the registers' mean at FF (mean over the
-36) and ``ring_clk``'s skew at 3.2 ps, within their targets; the mean
-insertion is 305.7 ps at SS, over the 300 ps target, and the port registers
-lie from -26.1 to +26.6 ps of the mean, 169 of 1,581 over the +15 ps row.
+On the routed block of commit 2064a88 the own clock report (flow's
+extraction) reads skew between registers that exchange data at 44.0 ps at
+SS, the port registers from -23.2 to +14.6 ps of the mean (none of 1,581
+outside), the memories 41.0 ps ahead of the registers' mean at FF (mean over
+the 36) and ``ring_clk``'s skew at 3.0 ps, within their targets; the mean
+insertion is 307.6 ps at SS, over the 300 ps target.
 
 Hold decides the insertion row. A register-to-register path with no logic between
 (a pipeline copy, or a shift path) gets about 26 ps of clock to output at FF.
@@ -649,25 +662,29 @@ behind one gate share its branch and need none. A trunk that reaches every gate
 at one level with less insertion takes most of these cells away: the trunk
 above puts the clock gate right under the tap, so registers behind one tap
 share all but the last stage, and two taps share the trunk down to the
-level where their quarters part. On the routed block of commit bdd9ecd it
-carries 3,871 hold cells. The routed block
+level where their quarters part. On the routed block of commit 2064a88 it
+carries 3,744 hold cells. The routed block
 should carry at most 4,200, which ``make hold-report`` judges, and the own
 clock report judges every row of the Clock targets table on the routed
 block's extraction.
 
-The 300 ps insertion row is missed by 5.7 ps. The clock crosses seven cells
+The 300 ps insertion row is missed by 7.6 ps. The clock crosses seven cells
 of about 30 to 50 ps each at SS (the entry, four trunk levels, the tap and
 the gate), and the routed balance slows the early branches toward the 90th
-percentile of the gates' means, since the late ones stand at full size. A
+percentile of the gates' means, since the late ones stand at full size; the
+insertion came out at 0.939 of that target on the layouts of commits
+775de3c, bdd9ecd and 2064a88 (322.6, 325.2 and 327.6 ps, late edges). A
 lower target takes the insertion and the memories' advance down together: on
 the layout of commit 775de3c, at the 85th percentile, the insertion read
-300.3 ps and the memories' advance 39.8 ps, each row missed. Fewer levels, the memories hung higher and buffers chosen by their
+300.3 ps and the memories' advance 39.8 ps, each row missed; with the
+nearest taps, at the 80th, 303.4 ps and 38.9 ps (run record of the port
+lift and the nearest taps). Fewer levels, the memories hung higher and buffers chosen by their
 delay at the load were tried and cost more than they gave (run record of the
 wide trunk wires).
 
 .. list-table:: Hold cells by class on the routed block
    :header-rows: 1
-   :widths: 22 7 7 7 7 7 7 7 23
+   :widths: 20 6 6 6 6 6 6 6 6 22
 
    * - class (what the hold cell's path ends on)
      - first plan
@@ -677,6 +694,7 @@ wide trunk wires).
      - trunk
      - wide trunk
      - memory checks
+     - nearest taps
      - cause
    * - data pins of registers inside the units
      - 4,099
@@ -686,6 +704,7 @@ wide trunk wires).
      - 1,217
      - 879
      - 1,001
+     - 925
      - derate on the unshared clock path
    * - scan inputs, where a chain changes clock leaf
      - 2,628
@@ -695,6 +714,7 @@ wide trunk wires).
      - 587
      - 594
      - 604
+     - 598
      - as above
    * - lookup request registers
      - 1,066
@@ -704,6 +724,7 @@ wide trunk wires).
      - 975
      - 768
      - 1,022
+     - 953
      - input delay of 0 against the mean at the minimum
    * - read-link and maintenance-link registers
      - 641
@@ -713,6 +734,7 @@ wide trunk wires).
      - 722
      - 691
      - 750
+     - 767
      - as above
    * - memory inputs
      - 528
@@ -722,6 +744,7 @@ wide trunk wires).
      - 112
      - 111
      - 333
+     - 346
      - on release 1.0 each memory's clock buffer stood beside the hung net's
        driver, up to 99 um from the memory (DR-47); the trunk puts it at the
        memory's clock pin
@@ -733,6 +756,7 @@ wide trunk wires).
      - 231
      - 139
      - 161
+     - 155
      - as the first row
    * - all
      - 9,258
@@ -742,6 +766,7 @@ wide trunk wires).
      - 3,844
      - 3,182
      - 3,871
+     - 3,744
      -
 
 The first plan column counts the routed block of the outline 347.976 x
@@ -754,7 +779,9 @@ has a clock buffer of its own, the trunk column that of commit f0d06e6,
 the wide trunk column that of commit 775de3c, the designed trunk above with
 its wide upper nets, and the memory checks column that of commit bdd9ecd,
 with the memories' setup and hold checks at 55 ps and the ECO stage's 31
-delay cells. All seven come from ``make hold-report``. On the
+delay cells, and the nearest taps column that of commit 2064a88, where gates
+far from their taps moved to nearer ones and late port gates got buffers of
+their own (8 ECO delay cells). All eight come from ``make hold-report``. On the
 layout of 2638c03 the tree stage added 6,230 cells and the repair on
 extracted wires about 3,300 more; two memories hung straight on tree nets had
 slowed the branches below them. On release 1.0 the tree stage added 8,005

@@ -4,17 +4,17 @@ ptw,bench_hit_latency_max_cycles,14
 ptw,bench_hit_latency_spread_cycles,0
 ptw,bench_nested_hits_per_kcycle,4000
 ptw,bench_random_hits_per_kcycle,1928
-ptw,cell_area_um2,19078.6
+ptw,cell_area_um2,19040.1
 ptw,core_area_um2,82353.4
 ptw,die_area_um2,84887.8
 ptw,die_aspect,1.4
 ptw,excepted_endpoints,352
 ptw,exceptions,14
-ptw,hold_slack_ns,0.003845
+ptw,hold_slack_ns,0.001884
 ptw,max_delays_ns,0.9
 ptw,period_ns,0.9
-ptw,power_mw,152.844
-ptw,setup_slack_ns,0.032506
+ptw,power_mw,152.883
+ptw,setup_slack_ns,0.013249
 ptw,synth_cells,95552
 ptw,timed_endpoints,120472
-ptw,wire_length_um,2.08017e+06
+ptw,wire_length_um,2.07855e+06

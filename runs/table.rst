@@ -63,4 +63,6 @@ wide trunk, q90, 775de3c        global route  -182.0    --        -45.2      20 
 wide trunk, q90, 775de3c        final         +0.5      0         +10.0      --         0           --        82,353
 memory checks 55 ps, bdd9ecd    global route  -136.6    -9.9      -51.0      31         --          --        82,353
 memory checks 55 ps, bdd9ecd    final         +27.5     0         +10.0      --         0           --        82,353
+nearest taps, lift, 2064a88     global route  -119.5    -7.7      -53.8      25         --          --        82,353
+nearest taps, lift, 2064a88     final         +6.4      0         +10.1      --         0           --        82,353
 ==============================  ============  ========  ========  =========  =========  ==========  ========  ===========
