@@ -55,7 +55,8 @@ the same final DEF, byte for byte. The own checks in that
 insertion row, as `signoff/pending` lists, and the hand-off checks'
 `check-model` at SS, whose flat figures for `rd_rsp_valid` and
 `mnt_rsp_ready` are not those ports' worst paths (see Open items). Commits
-after 2064a88 change documents only.
+after 2064a88 change documents, pictures, the recorded figures and the
+pending rows only; no layout input.
 
 Every figure in the 2064a88 column comes from that run: the sign-off's, and
 the own reports' (`make clock-report`, `make hold-report`, `make
