@@ -1,16 +1,18 @@
 # HAND-OFF CHECKS
 # The views are those that make views wrote from the final database. The
-# flat figures are the sign-off run's timing reports of the functional mode,
-# one folder per corner.
+# flat figures come from the sign-off run: its layout and extraction, timed
+# again here one corner a session, and its timing tables of the functional
+# mode, one folder per corner.
 HANDOFF_DB ?= $(BUILD)/6_final.odb
 HANDOFF_VIEWS ?= $(BUILD)/views
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_PINS := handoff/ptw_pins.csv
-FLAT_TIMING ?= build/signoff/ptw/timing/func
+SIGNOFF_RESULTS ?= build/signoff/ptw
+FLAT_TIMING ?= $(SIGNOFF_RESULTS)/timing/func
 STA = sta -no_splash -exit
 MODEL_CORNERS = slow:SS typical:TT fast:FF
 
-.PHONY: pin-order check-pins check-pins-bad check-lef check-lef-bad check-model check-model-bad \
+.PHONY: pin-order check-pins check-pins-bad check-lef check-lef-bad flat-ports check-model check-model-bad \
         trial-route trial-route-bad handoff-checks
 
 # $(call handoff_bad,check name,command,failures expected)
@@ -55,24 +57,63 @@ check-lef-bad:
 	  $(PNR) scripts/handoff_check_lef.tcl,outline pins reserved_open others_covered)
 
 # TIMING MODEL
-# Each corner is timed in a session of its own.
-check-model:
+# Each corner is timed in a session of its own. The flat session times
+# every input from itself in the sign-off's layout, extraction and
+# reference registers, so that each input is compared with its own worst
+# paths; it runs in the sign-off's timer, which read one maintenance input's
+# hold 5 ps apart from the router's, and the three corners go side by side.
+FLAT_PORTS = $(HANDOFF_DIR)/flat_$(1).tsv
+define flat_ports
+FLAT_CORNER=$(1) FLAT_DEF=$(SIGNOFF_RESULTS)/layout/final.def FLAT_SPEF=$(SIGNOFF_RESULTS)/parasitics/$(2).spef \
+  FLAT_REPORT=$(FLAT_TIMING)/$(2) FLAT_OUT=$(call FLAT_PORTS,$(1)) \
+  $(OPENROAD_ONE) scripts/handoff_flat_ports.tcl > $(HANDOFF_DIR)/flat_$(1).log 2>&1
+endef
+OPENROAD_ONE = openroad -threads 1 -no_splash -exit
+
+flat-ports:
 	@mkdir -p $(HANDOFF_DIR)
 	@failed=""; for pair in $(MODEL_CORNERS); do \
 	  corner=$${pair%%:*}; flat=$${pair##*:}; \
+	  ( $(call flat_ports,$$corner,$$flat) ) & \
+	done; wait; \
+	for pair in $(MODEL_CORNERS); do \
+	  corner=$${pair%%:*}; \
+	  grep -E '^(PASS|FAIL)' $(HANDOFF_DIR)/flat_$$corner.log | grep -v '^FAIL' || failed="$$failed $$corner"; \
+	  grep -A10 '^FAIL' $(HANDOFF_DIR)/flat_$$corner.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flat-ports failed at:$$failed"; exit 1; fi
+
+check-model: flat-ports
+	@failed=""; for pair in $(MODEL_CORNERS); do \
+	  corner=$${pair%%:*}; flat=$${pair##*:}; \
 	  MODEL_LIB=$(HANDOFF_VIEWS)/ptw_$$corner.lib MODEL_CORNER=$$corner FLAT_REPORT=$(FLAT_TIMING)/$$flat \
-	    MODEL_OUT=$(HANDOFF_DIR) $(STA) scripts/handoff_check_model.tcl > $(HANDOFF_DIR)/model_$$corner.log 2>&1 \
-	    || failed="$$failed $$corner"; \
+	    FLAT_PORTS=$(HANDOFF_DIR)/flat_$$corner.tsv MODEL_OUT=$(HANDOFF_DIR) $(STA) scripts/handoff_check_model.tcl \
+	    > $(HANDOFF_DIR)/model_$$corner.log 2>&1 || failed="$$failed $$corner"; \
 	  grep -v '^Warning' $(HANDOFF_DIR)/model_$$corner.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check-model failed at:$$failed"; exit 1; fi
 
+# Two bad views at the fast corner: the typical view under the fast name,
+# and the fast view with one input's checks moved, an input whose own worst
+# path ends where another start is the worst.
 check-model-bad:
 	@mkdir -p $(HANDOFF_DIR)/bad
 	tests/cases/handoff_model_bad/make_case.py $(HANDOFF_VIEWS)/ptw_typical.lib $(HANDOFF_DIR)/bad/ptw_fast.lib
 	$(call handoff_bad,handoff_check_model,MODEL_LIB=$(HANDOFF_DIR)/bad/ptw_fast.lib MODEL_CORNER=fast \
-	  FLAT_REPORT=$(FLAT_TIMING)/FF MODEL_OUT=$(HANDOFF_DIR)/bad $(STA) scripts/handoff_check_model.tcl,\
-	  lk.*output_hold rd_.*setup)
+	  FLAT_REPORT=$(FLAT_TIMING)/FF FLAT_PORTS=$(HANDOFF_DIR)/flat_fast.tsv MODEL_OUT=$(HANDOFF_DIR)/bad \
+	  $(STA) scripts/handoff_check_model.tcl,lk.*output_hold rd_.*setup)
+	@mkdir -p $(HANDOFF_DIR)/bad/shifted/FF
+	tests/cases/handoff_model_bad/shift_input.py $(HANDOFF_VIEWS)/ptw_fast.lib $(HANDOFF_DIR)/flat_fast.tsv \
+	  $(HANDOFF_DIR)/ports_fast.tsv $(FLAT_TIMING)/FF/sta.tsv $(HANDOFF_DIR)/bad/shifted/FF/sta.tsv \
+	  $(HANDOFF_DIR)/bad/ptw_fast_shifted.lib $(HANDOFF_DIR)/bad/shifted_port.txt
+	@port=$$(cat $(HANDOFF_DIR)/bad/shifted_port.txt); \
+	if MODEL_LIB=$(HANDOFF_DIR)/bad/ptw_fast_shifted.lib MODEL_CORNER=fast FLAT_REPORT=$(HANDOFF_DIR)/bad/shifted/FF \
+	  FLAT_PORTS=$(HANDOFF_DIR)/flat_fast.tsv MODEL_OUT=$(HANDOFF_DIR)/bad/shifted $(STA) scripts/handoff_check_model.tcl \
+	  > $(HANDOFF_DIR)/bad/handoff_check_model_shifted.log 2>&1; then \
+	  echo "handoff_check_model passed the view with $$port moved"; exit 1; fi; \
+	grep -F "    $$port: model" $(HANDOFF_DIR)/bad/handoff_check_model_shifted.log \
+	  || { echo "handoff_check_model did not fail on $$port"; tail -5 $(HANDOFF_DIR)/bad/handoff_check_model_shifted.log; exit 1; }; \
+	echo "handoff_check_model failed the view with $$port moved, as it must"
 
 # TRIAL ROUTE
 trial-route:

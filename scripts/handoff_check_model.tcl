@@ -14,7 +14,7 @@ proc give_up {message} {
   puts "FAIL read: $message"
   exit 2
 }
-foreach name {MODEL_LIB MODEL_CORNER FLAT_REPORT MODEL_OUT} {
+foreach name {MODEL_LIB MODEL_CORNER FLAT_REPORT FLAT_PORTS MODEL_OUT} {
   if {![info exists ::env($name)]} { give_up "$name is not set" }
 }
 set corner $::env(MODEL_CORNER)
@@ -22,33 +22,38 @@ if {![info exists ${corner}_libs]} { give_up "no kit libraries for the corner $c
 file mkdir $::env(MODEL_OUT)
 
 # FLAT FIGURES
-# The sign-off's timing table of this corner gives each endpoint's worst
-# slack with its start point, and the register that stands for each
-# clock's mean arrival with that arrival.
+# Each input's own worst setup and hold slack comes from the flat session
+# of this corner, which timed every input from itself. An output is an
+# endpoint, which the sign-off's timing table lists with its worst path;
+# the table also gives the register that stands for each clock's mean
+# arrival with that arrival.
+if {[catch {open $::env(FLAT_PORTS)} channel]} { give_up $channel }
+set flat [dict create]
+gets $channel
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] port kind slack
+  if {$slack ne "none" && ![string is double -strict $slack]} { give_up "$::env(FLAT_PORTS): $line" }
+  if {$slack ne "none"} { dict set flat [list $port $kind] $slack }
+}
+close $channel
 set flat_table [file join $::env(FLAT_REPORT) sta.tsv]
 if {[catch {open $flat_table} channel]} { give_up $channel }
-set flat [dict create]
 set mean [dict create]
 while {[gets $channel line] >= 0} {
   set fields [split $line \t]
   switch [lindex $fields 0] {
     reference { dict set mean [lindex $fields 1] [expr {1000 * [lindex $fields 3]}] }
     slack {
-      lassign $fields - - type - slack end start
+      lassign $fields - - type - slack end
       switch $type {
-        setup { set key [list $start setup] }
-        hold { set key [list $start hold] }
-        {output setup} { set key [list $end output_setup] }
-        {output hold} { set key [list $end output_hold] }
-        default { continue }
+        {output setup} { dict set flat [list $end output_setup] [expr {1000 * $slack}] }
+        {output hold} { dict set flat [list $end output_hold] [expr {1000 * $slack}] }
       }
-      set slack [expr {1000 * $slack}]
-      if {![dict exists $flat $key] || [dict get $flat $key] > $slack} { dict set flat $key $slack }
     }
   }
 }
 close $channel
-if {![dict size $flat] || ![dict size $mean]} { give_up "$flat_table holds no slacks or no mean arrivals" }
+if {![dict size $flat] || ![dict size $mean]} { give_up "no port slacks in $::env(FLAT_PORTS) or no mean arrivals in $flat_table" }
 
 # PORT GROUPS
 # The groups are the port budgets of the sign-off limits in the functional
@@ -165,8 +170,9 @@ set_timing_derate -early -cell_delay [dict get $derates early] [get_lib_cells */
 set_timing_derate -late -cell_delay [dict get $derates late] [get_lib_cells */ptw]
 
 # COMPARISON
-# Each port with a budget is compared in every check that the flat table
-# gives it. A port's tolerance is a share of its own clock's mean arrival.
+# Each port with a budget is compared in each of its checks, but for the
+# hold of an asynchronous input, which the constraints leave untimed. A
+# port's tolerance is a share of its own clock's mean arrival.
 set rows {}
 set missing {}
 set compared [dict create]
@@ -179,6 +185,7 @@ foreach port [get_ports *] {
   set object [expr {$input ? [get_pins u_block/$name] : $port}]
   if {$input && ($name in $unread || $name in $held)} continue
   foreach {kind property} [expr {$input ? {setup slack_max hold slack_min} : {output_setup slack_max output_hold slack_min}}] {
+    if {$kind eq "hold" && $name in $asynchronous} continue
     set model [get_property $object $property]
     if {![dict exists $flat [list $name $kind]]} {
       lappend missing "$name $kind"
@@ -237,9 +244,9 @@ foreach group $groups {
     if {!$ok} { incr failures }
   }
 }
-if {[llength $missing]} {
-  puts "Not compared, with no flat figure of their own: [join $missing {, }]"
-}
+puts "[expr {[llength $missing] ? "FAIL" : "PASS"}] compared: [llength $rows] port checks,\
+[llength $missing] with no flat figure[expr {[llength $missing] ? ": [lrange $missing 0 9]" : ""}]"
+if {[llength $missing]} { incr failures }
 
 # ARCS
 # Every input has a setup and a hold check in the model and every output a
