@@ -247,8 +247,10 @@ proc quarter_tree {items level} {
 # A quarter can straddle a memory column, and its tap, placed amid its
 # gates, then stands far from some of them. A gate farther from its tap
 # than the reach (um) goes onto the nearest tap that stands at most half
-# as far and drives fewer than the most gates; every gate stays at the
-# same depth, since all taps are one level.
+# as far and drives fewer gates than the tap size; every gate stays at the
+# same depth, since all taps are one level. A full-size tap that took more
+# gates was late, and its gates then set the routed balance's target for
+# every other.
 proc nearest_taps {reach most} {
   set taps {}
   foreach input [dict get $::trunk_levels 0] {
@@ -317,7 +319,7 @@ proc build_clock_trunk {root_net memories} {
   while {[llength $sinks] > $::trunk_tap_size * (4 ** $levels)} { incr levels }
   set ::trunk_levels {}
   set top [quarter_tree $sinks $levels]
-  nearest_taps $::trunk_tap_reach $::trunk_tap_most
+  nearest_taps $::trunk_tap_reach $::trunk_tap_size
 
   # Memories hang on the nets two levels above the taps, each on a buffer
   # of its own just outside the memory's edge at its clock pin, since 25 fF

@@ -7,9 +7,8 @@ set trunk_entry_buffer BUFx24_ASAP7_75t_SL
 set trunk_level_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set trunk_tap_size 16
 # A gate farther from its tap than the reach (um) moves onto a tap at most
-# half as far that drives fewer than the most gates.
+# half as far that drives fewer gates than the tap size.
 set trunk_tap_reach 20
-set trunk_tap_most 24
 set trunk_gate_buffer BUFx6f_ASAP7_75t_L
 set trunk_leaf_size 24
 set trunk_leaf_span 25
@@ -34,7 +33,9 @@ set trunk_ladders {
 set trunk_balance_rounds 8
 set trunk_balance_tolerance 5
 set trunk_balance_quantile 0.7
-set trunk_balance_top 3
+# Level 3 stays at full size: slowed there, it made the memories hung on
+# level 2 later with the registers, which the levels below balance anyway.
+set trunk_balance_top 2
 # Port registers aim this far from the mean (ps), inside the
 # specification's window of -30 to +15 ps.
 set trunk_input_port_offset -15
