@@ -60,30 +60,31 @@ check-lef-bad:
 # Each corner is timed in a session of its own. The flat session times
 # every input from itself in the sign-off's layout, extraction and
 # reference registers, so that each input is compared with its own worst
-# paths; it runs in the sign-off's timer, which read one maintenance input's
-# hold 5 ps apart from the router's, and the three corners go side by side.
-FLAT_PORTS = $(HANDOFF_DIR)/flat_$(1).tsv
+# paths. It runs in the sign-off's timer, since the layout tool's timer read
+# one maintenance input's hold 5 ps apart from it; the corners go side by side.
 define flat_ports
 FLAT_CORNER=$(1) FLAT_DEF=$(SIGNOFF_RESULTS)/layout/final.def FLAT_SPEF=$(SIGNOFF_RESULTS)/parasitics/$(2).spef \
-  FLAT_REPORT=$(FLAT_TIMING)/$(2) FLAT_OUT=$(call FLAT_PORTS,$(1)) \
+  FLAT_REPORT=$(FLAT_TIMING)/$(2) FLAT_OUT=$(HANDOFF_DIR)/flat_$(1).tsv \
   $(OPENROAD_ONE) scripts/handoff_flat_ports.tcl > $(HANDOFF_DIR)/flat_$(1).log 2>&1
 endef
 OPENROAD_ONE = openroad -threads 1 -no_splash -exit
 
-flat-ports:
+# A corner's table stands only once its session has agreed with the
+# sign-off's; it is made again when the sign-off's results change.
+define flat_rule
+$(HANDOFF_DIR)/flat_$(1).tsv: scripts/handoff_flat_ports.tcl $(SDC_FUNC) $(FLAT_TIMING)/$(2)/sta.tsv \
+    $(SIGNOFF_RESULTS)/parasitics/$(2).spef $(SIGNOFF_RESULTS)/layout/final.def
 	@mkdir -p $(HANDOFF_DIR)
-	@failed=""; for pair in $(MODEL_CORNERS); do \
-	  corner=$${pair%%:*}; flat=$${pair##*:}; \
-	  ( $(call flat_ports,$$corner,$$flat) ) & \
-	done; wait; \
-	for pair in $(MODEL_CORNERS); do \
-	  corner=$${pair%%:*}; \
-	  grep -E '^(PASS|FAIL)' $(HANDOFF_DIR)/flat_$$corner.log | grep -v '^FAIL' || failed="$$failed $$corner"; \
-	  grep -A10 '^FAIL' $(HANDOFF_DIR)/flat_$$corner.log; \
-	done; \
-	if [ -n "$$failed" ]; then echo "flat-ports failed at:$$failed"; exit 1; fi
+	@$(call flat_ports,$(1),$(2)) || { rm -f $$@; grep -A10 '^FAIL' $(HANDOFF_DIR)/flat_$(1).log; exit 1; }
+	@grep '^PASS' $(HANDOFF_DIR)/flat_$(1).log
+endef
+$(foreach pair,$(MODEL_CORNERS),$(eval $(call flat_rule,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
+FLAT_TABLES = $(foreach pair,$(MODEL_CORNERS),$(HANDOFF_DIR)/flat_$(firstword $(subst :, ,$(pair))).tsv)
 
-check-model: flat-ports
+flat-ports: $(FLAT_TABLES)
+
+check-model:
+	@$(MAKE) --no-print-directory -j3 flat-ports
 	@failed=""; for pair in $(MODEL_CORNERS); do \
 	  corner=$${pair%%:*}; flat=$${pair##*:}; \
 	  MODEL_LIB=$(HANDOFF_VIEWS)/ptw_$$corner.lib MODEL_CORNER=$$corner FLAT_REPORT=$(FLAT_TIMING)/$$flat \
