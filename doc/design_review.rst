@@ -8,7 +8,7 @@ timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Only faults that could be shown with a failing case are
 kept. DR-1 to DR-13 come from the first review of the plan, DR-14 to DR-19 from a
 second review of the revised plan, DR-20 to DR-27 were found while the
-specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, DR-30 from the first routed runs, DR-31 to DR-35 from the whole sign-off run and the closure work after it, DR-36 to DR-44 from the gate-level maint run and the mutants that survived it, DR-45 to DR-49 from reading the release 1.0 layout and its reports, DR-50 to DR-52 from the designed clock trunk's layouts, DR-53 to DR-55 from the work on its insertion, DR-56 to DR-59 from a reset sweep of the ring, a reading of the flow gates and constraints, and the first sign-off of the layout that mends them, and DR-60 to DR-62 from reading that layout's clock tree and global route against the layout before it. The fixes are part of the Ratnapura-PTW specification
+specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, DR-30 from the first routed runs, DR-31 to DR-35 from the whole sign-off run and the closure work after it, DR-36 to DR-44 from the gate-level maint run and the mutants that survived it, DR-45 to DR-49 from reading the release 1.0 layout and its reports, DR-50 to DR-52 from the designed clock trunk's layouts, DR-53 to DR-55 from the work on its insertion, DR-56 to DR-59 from a reset sweep of the ring, a reading of the flow gates and constraints, and the first sign-off of the layout that mends them, DR-60 to DR-62 from reading that layout's clock tree and global route against the layout before it, and DR-63 and DR-64 from reading the next layout's routed balance and its timing-model check. The fixes are part of the Ratnapura-PTW specification
 and the interface specification. A later change to the architecture gets the
 same review.
 
@@ -621,9 +621,11 @@ variant named beside a model is one that brings the fault back and must fail.
        commit ff8d191, 20 at the first global route of the wide-trunk layout
        (commit 775de3c), in the central channel's rows just above the south
        row's memories, 31 on the layout of commit bdd9ecd, most at bank 2's
-       east memory column and above it to the north edge (DR-62), and 25 on
+       east memory column and above it to the north edge (DR-62), 25 on
        the layout of commit 2064a88, where the gates moved to nearer taps
-       took the long tap wires out of the north strip. Three attempts judged at global route, none
+       took the long tap wires out of the north strip, and 25 on that of
+       commit 9bbbb29, 14 of them at the top corner and pin edge of bank 2's
+       east memory column (DR-62). Three attempts judged at global route, none
        kept: a macro halo of 2.16 um (164 markers), placement density 0.68
        (27) and routability-driven placement (20) (run record of the wide
        trunk wires); earlier ones are in the run records of the layer
@@ -687,12 +689,13 @@ variant named beside a model is one that brings the fault back and must fail.
      - The nets from the entry down to level 2 route on a wide rule (0.12 um
        on M5, 0.16 um on M6): 303.0 ps with the routed balance's target at
        the 90th percentile (commit 775de3c), 305.7 ps on the layout of
-       commit bdd9ecd and 307.6 ps on that of commit 2064a88, where the
-       gates' means entering the routed balance came 2 ps later with the
-       nearest taps (DR-61). The row stays open; thirteen attempts are in
-       the run record of the wide trunk wires, and one more (the target at
-       the 80th percentile, 303.4 ps with the memories 38.9 ps ahead) in the
-       run record of the port lift and the nearest taps.
+       commit bdd9ecd, 307.6 ps on that of commit 2064a88, where taps that
+       took more gates than a quarter gives them came late (DR-63), and
+       305.1 ps on that of commit 9bbbb29. The row stays open; thirteen
+       attempts are in the run record of the wide trunk wires, one more in
+       the run record of the port lift and the nearest taps, and five in the
+       run record of the tap limit and the model check's own paths, where
+       every lower target left late port registers outside their window.
      - ``make clock-report`` row clk_insertion
    * - DR-54
      - minor
@@ -778,8 +781,9 @@ variant named beside a model is one that brings the fault back and must fail.
        the gate of the block's latest register (343.1 ps at SS), which set
        the skew row at 60.2 ps once the port gates were mended.
      - A gate more than 20 um from its tap goes onto the nearest tap at most
-       half as far that drives fewer than 24 gates; none stands 40 um away
-       and skew reads 44.0 ps on the layout of commit 2064a88.
+       half as far that drives fewer gates than the tap size (DR-63); skew
+       reads 44.0 ps on the layout of commit 2064a88 and 47.2 ps on that of
+       commit 9bbbb29.
      - ``make clock-report`` row clk_skew
    * - DR-62
      - minor
@@ -794,8 +798,45 @@ variant named beside a model is one that brings the fault back and must fail.
        (setup -291.6 ps at placement) and 3,759 markers; placing the pins
        again after global placement gave 22 markers but 318.3 ps of
        insertion (run record of the port lift and the nearest taps). With
-       the nearest taps the strip holds 4 of the 25 markers.
+       the nearest taps the strip holds 4 of the 25 markers. The same
+       holds for a bank's memory data registers: on the layout of commit
+       9bbbb29 bank 2's write-data and hold registers stand in the north
+       strip above its east memory column, and 14 of the 25 markers stand at
+       that column's top corner and pin edge, where those nets turn down it
+       (run record of the tap limit and the model check's own paths).
      - flow gate ``route-overflow``
+   * - DR-63
+     - moderate
+     - The nearest-tap move let a tap take gates up to 24, where a quarter
+       gives a tap 16. On the layout of commit 2064a88, 7 taps drove 17 to
+       24 gates, 42 of their late gates below a tap already at full size;
+       they held 45 of the 349 gates above the routed balance's target,
+       which every other branch was slowed to, and the gates' means entering
+       that balance stood 2 ps later than without the move.
+     - A tap takes moved gates only while it drives fewer than the tap size:
+       the 90th percentile entering the routed balance fell from 327.6 to
+       322.7 ps and the insertion from 307.6 to 304.0 ps. Level 3 now stays
+       at full size at the tree stage, which gives the memories 2.1 ps more
+       advance: 305.1 ps on the layout of commit 9bbbb29.
+     - ``make clock-report`` rows clk_insertion and memory_lead
+   * - DR-64
+     - major
+     - The timing-model check took an input's flat figure from the
+       endpoints whose worst start, in the sign-off's timing table, was that
+       input, but the table lists each endpoint with its worst start alone.
+       An input whose own worst path ends where another start is worst was
+       compared with a later path, or not at all: on the layout of commit
+       2064a88 at SS it compared ``rd_rsp_valid`` with 320.7 ps where its
+       own worst path reads 266.9 ps, failed the model on it, and left
+       ``rd_req_credit`` setup uncompared.
+     - ``make flat-ports`` times every input from itself in the sign-off's
+       layout, extraction and reference registers, in the sign-off's timer,
+       one corner a session, and must agree with the table; the check
+       compares each input with that figure and fails on an input left
+       without one.
+     - ``make check-model``; ``check-model-bad``, an input's checks moved
+       where its worst endpoint has another worst start, which the check
+       before the mend passed
 
 Checked and found sound in the same reviews: the port, descriptor and request
 bit budgets, the reversible set-index fold, the parity of fixed responses and

@@ -9,7 +9,7 @@ interface specification, and the floorplan, clocking and power grid in the
 Ratnapura-PTW specification.
 
 Every figure below names the run it comes from. The clock figures come from
-the sign-off run of commit 2064a88 (SIGNOFF PASS; not released, since rows
+the sign-off run of commit 9bbbb29 (SIGNOFF PASS; not released, since rows
 stand in ``signoff/pending``) and the views of that run; the model checks'
 table names its run.
 
@@ -58,7 +58,7 @@ budgets count from the mean clock arrival at the block's registers, so the
 cluster top must clock each port's partner registers at the block's clock pin
 arrival plus that mean. This is the one figure that the top balances to.
 
-.. list-table:: Mean register arrival from the clock pin, sign-off run of commit 2064a88
+.. list-table:: Mean register arrival from the clock pin, sign-off run of commit 9bbbb29
    :header-rows: 1
    :widths: 16 14 14 14 42
 
@@ -68,15 +68,15 @@ arrival plus that mean. This is the one figure that the top balances to.
      - FF (ps)
      - reference register at SS
    * - ``clk``
-     - 301.9
-     - 236.4
-     - 200.8
-     - ``g_bank[6].u_bank.u_host_key.q[32]``
+     - 309.3
+     - 245.5
+     - 211.1
+     - ``g_bank[0].u_bank.u_matched.q[327]``
    * - ``ring_clk``
-     - 81.7
+     - 81.8
      - 61.9
-     - 50.8
-     - ``u_ring_reset.u_sync.stage1``
+     - 50.9
+     - ``u_ring_regs.u_node.read_data[31]``
 
 The sign-off times a port's budget from its reference register late on both
 sides of a setup check and early on both sides of a hold check. On the layout
@@ -87,7 +87,7 @@ timed); it was not measured again on the trunk layouts.
 The timing models carry the whole tree as clock tree delays. The least one is
 set by the memories, which hang two trunk levels above the taps.
 
-.. list-table:: Clock tree delays in the timing views at zero input slew (ps), views of the layout of commit 2064a88
+.. list-table:: Clock tree delays in the timing views at zero input slew (ps), views of the layout of commit 9bbbb29
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -96,13 +96,13 @@ set by the memories, which hang two trunk levels above the taps.
      - TT
      - FF
    * - ``clk``
-     - 197.0 to 314.6
-     - 159.5 to 256.1
-     - 139.1 to 226.6
+     - 197.0 to 327.7
+     - 161.7 to 269.5
+     - 143.5 to 240.3
    * - ``ring_clk``
-     - 63.1 to 70.3
-     - 49.1 to 55.4
-     - 41.6 to 46.6
+     - 62.8 to 71.4
+     - 48.9 to 56.7
+     - 41.5 to 47.9
 
 The two clocks are asynchronous. Nothing in the top may relate them, and every
 crossing is inside the block. In shift mode both clocks run at 10 ns.
@@ -212,8 +212,8 @@ The chip's static drop limit is 3% per rail, and the drops of the levels add.
 All shares here are of the slow corner's 0.63 V. The block takes 2.0%
 (12.6 mV) from its M9 pins to its cells and memories, and leaves 1.0%
 (6.3 mV) to the cluster top and the chip down to those pins. The sign-off
-run of commit 2064a88 measured 11.6 mV on VDD (1.84%) and 8.7 mV on VSS
-(1.39%), with ideal supplies on every M9 strap along its whole length and
+run of commit 9bbbb29 measured 9.7 mV on VDD (1.54% of 0.63 V) and 8.5 mV
+on VSS (1.34%), with ideal supplies on every M9 strap along its whole length and
 the workload's power at the typical corner. Its memory power comes from the
 typical-only Liberty, so both figures are estimates.
 
@@ -277,9 +277,16 @@ flat, over the tolerance below, at every corner.
 
 ``make check-model`` times each model in a stand-in top that holds one copy,
 reads the functional constraints as written and clocks the partner registers
-at the mean arrival with the constraints' derates on it. Each port's slack is
-compared with the sign-off's flat figure at the same corner, from the sign-off
-run's timing reports.
+at the mean arrival with the constraints' derates on it. Each input's slack
+is compared with its own worst setup and hold path in the flat block at the
+same corner, which ``make flat-ports`` times from the input itself in the
+sign-off's layout, extraction and reference registers, in the sign-off's
+own timer and one corner a session. That flat session must agree with the
+sign-off's timing table: an input's own worst path may be no better than the
+table's worst at its endpoint, and equals it where the input is that
+endpoint's worst start. Each output, an endpoint of its own, is compared
+with the table's figure for it. A port of a budget group with no flat figure
+fails the check, apart from the asynchronous inputs' hold.
 
 The tolerance is 10% of the mean register arrival of the port's clock, and at
 least 15 ps. The flat analysis times a budget from one reference register
@@ -289,7 +296,7 @@ spread the block's tree within the same 10% band that the 5% derates make, so
 a model within it shows the top nothing that the sign-off does not already
 allow. The floor covers the port wires.
 
-.. list-table:: Largest model minus flat slack by check over the lookup ports, sign-off run of commit 2064a88 (ps)
+.. list-table:: Largest model minus flat slack by check over the lookup ports, sign-off run of commit 9bbbb29 (ps)
    :header-rows: 1
    :widths: 12 15 15 15 15 14 14
 
@@ -301,46 +308,38 @@ allow. The floor covers the port wires.
      - tolerance ``clk``
      - result
    * - SS
-     - +8.9
-     - +23.3
-     - -8.6
-     - -7.6
-     - 30.2
+     - +9.6
+     - +24.5
+     - -9.5
+     - -8.4
+     - 30.9
      - pass
    * - TT
-     - +6.5
-     - +17.6
-     - -6.5
-     - -5.2
-     - 23.6
+     - +7.5
+     - +19.6
+     - -7.6
+     - -6.3
+     - 24.6
      - pass
    * - FF
-     - +5.5
-     - +13.8
-     - -5.5
-     - -4.5
-     - 20.1
+     - +6.0
+     - +15.2
+     - -6.2
+     - -4.9
+     - 21.1
      - pass
 
-Every other port group passes at TT and FF. At SS the check fails on two
-inputs, ``rd_rsp_valid`` (model 275.5 ps against a flat figure of 320.7 ps)
-and ``mnt_rsp_ready`` (222.5 against 261.0), tolerance 30.2 ps. Their flat
-figures are not their worst paths: the check reads the sign-off's timing
-table, which gives each endpoint only its worst start point, and on this
-layout the read-link gate enables and the maintenance state register that
-these ports reach have another register as their worst start. The flow's
-timer on the views' extraction and constraints reads the two ports at 266.9
-and 213.9 ps, each 8.6 ps under the model, as the other input groups are at
-+5 to +9 ps; ``rd_req_credit`` has no flat figure of its own for the same
-reason and is not compared. Outside the lookup ports the other largest
-difference is +16.4 ps (scan input hold at SS); the ring ports, on
+Every port group passes at every corner, with 3,286 port checks compared
+at each and none without a flat figure. Outside the lookup ports the
+largest difference is +17.2 ps (scan input hold at SS); the ring ports, on
 ``ring_clk`` with its 15 ps floor, differ by at most 3.9 ps. A positive
 figure is a model that reads more slack than the flat sign-off. The input
 hold of the lookup ports is the least conservative figure: the model can
-read it up to 23.3 ps better than flat at SS, so a top that closes hold at
+read it up to 24.5 ps better than flat at SS, so a top that closes hold at
 those inputs with less margin than that has not shown flat hold. The typical
-view offered as the fast one fails its check, by up to 119.9 ps (read-link
-output setup).
+view offered as the fast one fails its check, by up to 122.5 ps (read-link
+output setup), and the fast view with the hold checks of ``lk3_req_data[64]``
+moved by 63.3 ps fails on that port.
 
 Checks of the views
 ===================
@@ -366,20 +365,22 @@ Checks of the views
      - ``check-lef-bad``, a taller outline, a moved pin, a closed reserved
        track and an opened kept track
    * - ``check-model``
-     - each timing model in the stand-in top against the flat figures, and
-       every port's arcs
-     - ``check-model-bad``, the typical view as the fast one
+     - each timing model in the stand-in top against each port's own flat
+       figures, and every port's arcs
+     - ``check-model-bad``, the typical view as the fast one, and the fast
+       view with one input's checks moved where its worst endpoint has
+       another worst start
    * - ``trial-route``
      - two copies (R0 and MX) in a stand-in top with one straight M7 wire on
        every reserved track across them, 3,592 wires, clean under the router's
        rule check
      - ``trial-route-bad``, the bad abstract of ``check-lef-bad``
 
-In the sign-off run of commit 2064a88 every bad case fails as it must, and
-every check passes but ``check-model`` at SS, on the two ports above. The
-committed pin order is that of this layout (its floorplan places the pins as
-the layout of commit bdd9ecd did). Each check takes seconds. ``make handoff-checks``
-runs them all.
+In the sign-off run of commit 9bbbb29 every check passes and every bad case
+fails as it must. The committed pin order is that of this layout (its
+floorplan places the pins as the layout of commit bdd9ecd did). Each check
+takes seconds but ``flat-ports``, whose three sessions took 17 minutes side
+by side. ``make handoff-checks`` runs them all.
 
 What was not checked
 ====================
@@ -388,8 +389,6 @@ What was not checked
   and the shift mode stands only in ``ptw_shift.sdc`` and the flat sign-off.
 - The reset inputs in the model comparison. They are bounded by a maximum
   delay only, and the flat run gives them no budget.
-- Hold on ``rd_req_credit`` against flat, since the flat report names another
-  start point at its register.
 - The abstract against the GDS. It is checked against the routed database,
   from which both are written.
 - Pin access in MX, the top's power hookup over the M9 straps and its drop to

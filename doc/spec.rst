@@ -570,21 +570,25 @@ columns. The tree builder builds only ``ring_clk``.
 - **Nearest taps.** A quarter can straddle a memory column, and its tap then
   stands far from some of its gates. A gate more than 20 um from its tap
   goes onto the nearest tap that stands at most half as far and drives fewer
-  than 24 gates, and a tap left with no gate is removed: 79 gates and 2 taps
-  on the layout of commit 2064a88, after which no gate stands 40 um or more
-  from its tap (23 did on the layout of commit bdd9ecd). All taps are one
-  level, so every gate keeps its depth.
+  than 16 gates, the most that a quarter gives a tap, and a tap left with no
+  gate is removed: 62 gates on the layout of commit 9bbbb29. A tap at full
+  size that takes more is late, and its gates then set the routed
+  balance's target for every other (run record of the tap limit and the
+  model check's own paths). All taps are one level, so every gate keeps its
+  depth.
 - **Memories.** Each memory hangs on the level-2 net nearest its clock pin
   through a BUFx16f of its own, 1.5 um outside the macro edge at the pin, so
   that its edge comes two levels before the registers around it and its
   25 fF load stands at the end of a short wire.
-- **Balance at the tree stage.** On placement estimates, levels 3 to 1, then
+- **Balance at the tree stage.** On placement estimates, levels 2 and 1, then
   the taps, then the gates are sized along their ladders (trunk buffers
   BUFx8 to BUFx24, gates ICGx1 to ICGx5, gate buffers BUFx2 to BUFx12f) until
   the mean of each gate's registers lies within 5 ps of a target at the 70th
   percentile of the gates' means. Gates of registers that take an input port
   aim 15 ps early and those that drive an output port 8 ps early, since the
-  ports' budgets count from the mean.
+  ports' budgets count from the mean. Level 3 and the levels above stay at
+  full size, since a slowed level-3 buffer delays the memories below it
+  with the registers.
 - **Balance on the routed block.** Routing moved the trunk's groups by up to
   27 ps against those estimates. At the end of the route stage, levels 1 and
   0 and then the gates are sized again on the routed block's extraction,
@@ -643,12 +647,12 @@ The targets follow from the budgets at the two corners.
      - at most 10 ps
      - 166 registers in one spot, and the crossings are bounded, not timed
 
-On the routed block of commit 2064a88 the own clock report (flow's
-extraction) reads skew between registers that exchange data at 44.0 ps at
-SS, the port registers from -23.2 to +14.6 ps of the mean (none of 1,581
-outside), the memories 41.0 ps ahead of the registers' mean at FF (mean over
-the 36) and ``ring_clk``'s skew at 3.0 ps, within their targets; the mean
-insertion is 307.6 ps at SS, over the 300 ps target.
+On the routed block of commit 9bbbb29 the own clock report (flow's
+extraction) reads skew between registers that exchange data at 47.2 ps at
+SS, the port registers from -28.9 to +12.0 ps of the mean (none of 1,581
+outside), the memories 43.9 ps ahead of the registers' mean at FF (mean over
+the 36) and ``ring_clk``'s skew at 3.1 ps, within their targets; the mean
+insertion is 305.1 ps at SS, over the 300 ps target.
 
 Hold decides the insertion row. A register-to-register path with no logic between
 (a pipeline copy, or a shift path) gets about 26 ps of clock to output at FF.
@@ -662,29 +666,29 @@ behind one gate share its branch and need none. A trunk that reaches every gate
 at one level with less insertion takes most of these cells away: the trunk
 above puts the clock gate right under the tap, so registers behind one tap
 share all but the last stage, and two taps share the trunk down to the
-level where their quarters part. On the routed block of commit 2064a88 it
-carries 3,744 hold cells. The routed block
+level where their quarters part. On the routed block of commit 9bbbb29 it
+carries 3,318 hold cells. The routed block
 should carry at most 4,200, which ``make hold-report`` judges, and the own
 clock report judges every row of the Clock targets table on the routed
 block's extraction.
 
-The 300 ps insertion row is missed by 7.6 ps. The clock crosses seven cells
+The 300 ps insertion row is missed by 5.1 ps. The clock crosses seven cells
 of about 30 to 50 ps each at SS (the entry, four trunk levels, the tap and
 the gate), and the routed balance slows the early branches toward the 90th
 percentile of the gates' means, since the late ones stand at full size; the
-insertion came out at 0.939 of that target on the layouts of commits
-775de3c, bdd9ecd and 2064a88 (322.6, 325.2 and 327.6 ps, late edges). A
-lower target takes the insertion and the memories' advance down together: on
-the layout of commit 775de3c, at the 85th percentile, the insertion read
-300.3 ps and the memories' advance 39.8 ps, each row missed; with the
-nearest taps, at the 80th, 303.4 ps and 38.9 ps (run record of the port
-lift and the nearest taps). Fewer levels, the memories hung higher and buffers chosen by their
-delay at the load were tried and cost more than they gave (run record of the
-wide trunk wires).
+insertion comes out at about 0.94 of that target (322.6 ps on the layout of
+commit 775de3c, 327.6 ps on 2064a88 and 323.1 ps on 9bbbb29, late edges).
+A lower target takes the insertion down but leaves the late port registers,
+which stand in the latest branches in the north strip, further above the
+mean: on the placement of 9bbbb29 the 85th percentile gave 302.8 ps with
+port registers up to +19.7 ps, and the 80th 300.5 ps with +22.0 ps (run
+record of the tap limit and the model check's own paths). Fewer levels, the
+memories hung higher and buffers chosen by their delay at the load were
+tried and cost more than they gave (run record of the wide trunk wires).
 
 .. list-table:: Hold cells by class on the routed block
    :header-rows: 1
-   :widths: 20 6 6 6 6 6 6 6 6 22
+   :widths: 20 6 6 6 6 6 6 6 6 6 16
 
    * - class (what the hold cell's path ends on)
      - first plan
@@ -695,6 +699,7 @@ wide trunk wires).
      - wide trunk
      - memory checks
      - nearest taps
+     - tap limit
      - cause
    * - data pins of registers inside the units
      - 4,099
@@ -705,6 +710,7 @@ wide trunk wires).
      - 879
      - 1,001
      - 925
+     - 747
      - derate on the unshared clock path
    * - scan inputs, where a chain changes clock leaf
      - 2,628
@@ -714,6 +720,7 @@ wide trunk wires).
      - 587
      - 594
      - 604
+     - 598
      - 598
      - as above
    * - lookup request registers
@@ -725,6 +732,7 @@ wide trunk wires).
      - 768
      - 1,022
      - 953
+     - 794
      - input delay of 0 against the mean at the minimum
    * - read-link and maintenance-link registers
      - 641
@@ -735,6 +743,7 @@ wide trunk wires).
      - 691
      - 750
      - 767
+     - 690
      - as above
    * - memory inputs
      - 528
@@ -745,6 +754,7 @@ wide trunk wires).
      - 111
      - 333
      - 346
+     - 344
      - on release 1.0 each memory's clock buffer stood beside the hung net's
        driver, up to 99 um from the memory (DR-47); the trunk puts it at the
        memory's clock pin
@@ -757,6 +767,7 @@ wide trunk wires).
      - 139
      - 161
      - 155
+     - 145
      - as the first row
    * - all
      - 9,258
@@ -767,6 +778,7 @@ wide trunk wires).
      - 3,182
      - 3,871
      - 3,744
+     - 3,318
      -
 
 The first plan column counts the routed block of the outline 347.976 x
@@ -779,9 +791,11 @@ has a clock buffer of its own, the trunk column that of commit f0d06e6,
 the wide trunk column that of commit 775de3c, the designed trunk above with
 its wide upper nets, and the memory checks column that of commit bdd9ecd,
 with the memories' setup and hold checks at 55 ps and the ECO stage's 31
-delay cells, and the nearest taps column that of commit 2064a88, where gates
+delay cells, the nearest taps column that of commit 2064a88, where gates
 far from their taps moved to nearer ones and late port gates got buffers of
-their own (8 ECO delay cells). All eight come from ``make hold-report``. On the
+their own (8 ECO delay cells), and the tap limit column that of commit
+9bbbb29, where no tap drives more gates than the tap size and level 3 stays
+at full size (8 ECO delay cells). All nine come from ``make hold-report``. On the
 layout of 2638c03 the tree stage added 6,230 cells and the repair on
 extracted wires about 3,300 more; two memories hung straight on tree nets had
 slowed the branches below them. On release 1.0 the tree stage added 8,005
@@ -792,7 +806,9 @@ cells more than a margin of 8 ps. The port classes keep their counts on the
 trunk, since their budgets, not the clock paths, decide them. The wide trunk
 nets took 45 ps of insertion away, and with it part of the derate on the
 unshared paths: 662 cells fewer than the trunk of f0d06e6. The memories'
-hold at 55 ps took the memory inputs from 111 to 333 cells.
+hold at 55 ps took the memory inputs from 111 to 333 cells. On the layout of
+commit 9bbbb29 the block needs 426 cells fewer than on 2064a88, most of them
+on data pins inside the units and on the lookup request registers.
 
 ``ring_clk`` enters on the west edge at the central channel and feeds a small
 tree of its own at the west end. The insertion delay of both trees and the port

@@ -65,4 +65,6 @@ memory checks 55 ps, bdd9ecd    global route  -136.6    -9.9      -51.0      31 
 memory checks 55 ps, bdd9ecd    final         +27.5     0         +10.0      --         0           --        82,353
 nearest taps, lift, 2064a88     global route  -119.5    -7.7      -53.8      25         --          --        82,353
 nearest taps, lift, 2064a88     final         +6.4      0         +10.1      --         0           --        82,353
+tap limit, level 3, 9bbbb29     global route  -124.3    -6.9      -41.1      25         --          --        82,353
+tap limit, level 3, 9bbbb29     final         +3.0      0         +10.0      --         0           --        82,353
 ==============================  ============  ========  ========  =========  =========  ==========  ========  ===========

@@ -14,7 +14,7 @@ counters sit on a register ring. The block is one flat ASAP7 level at
 ![floorplan](runs/floorplan.png)
 
 The picture (drawn by `scripts/floorplan_image.py` from the final layout of
-commit 2064a88) shows the macros in blue-grey: banks 0 to 3 in the north row
+commit 9bbbb29) shows the macros in blue-grey: banks 0 to 3 in the north row
 and 4 to 7 in the south row, each two macro columns around its logic channel
 (bank cells in teal), and the walk-cache macros in the central channel's east
 half. Between the rows sit the request crossbar (blue), the bank-to-bank
@@ -26,70 +26,79 @@ the white marks on the edges. The routed picture is in
 
 ## Status
 
-The layout of commit 2064a88 brings the port registers back into their
-window (-23.2 to +14.6 ps of the mean at SS, none of 1,581 outside) and
-the skew down to 44.0 ps, and leaves the `clk` insertion (307.6 ps) and the
-global-route overflow (25 markers) open. The routed lift of late port gates
-had taken the new tap's output arrival for the gate's own, leaving out the
-wire to the gate and the load that the moves added; it now counts from the
-gate's clock pin, first gives a late gate a buffer of its own fed from its
-tap's input net, and routes, extracts and measures each round, taking back
-any move that did not pay (DR-60). Gates that stood far from their taps,
-where a quarter of the trunk's sinks straddled a memory column, now go to a
-nearer tap (DR-61). The mends of commit bdd9ecd stand: the held read-data
-register's gate, a flow gate key for each fault, and the memories' setup
-and hold checks at 55 ps. How the three rows moved and the trials that were
-not kept are in
-[runs/2026-12-25-port-lift-nearest-taps.rst](runs/2026-12-25-port-lift-nearest-taps.rst).
+The layout of commit 9bbbb29 brings the `clk` insertion from 307.6 to
+305.1 ps and the memories' advance to 43.9 ps, keeps the port registers in
+their window and the skew at 47.2 ps, and leaves the insertion row and the
+global-route overflow (25 markers) open, both past the figures of commit
+775de3c (303.0 ps and 20 markers). The nearest-tap move had let a tap take up
+to 24 gates; such taps were late at full size and set the routed balance's
+target for every branch (DR-63). A tap now takes no more than the tap size,
+and level 3 stays at full size at the tree stage, which had delayed the
+memories together with the registers. Every lower routed target tried left
+the late port registers in the north strip outside their window. The
+timing-model check now compares each input with its own worst paths, timed
+from the input in the sign-off's layout and extraction (DR-64), and passes
+at SS, TT and FF. The sign-off's own extraction reads this layout's upper
+trunk later than the flow's does, so its mean arrival rose from 301.9 to
+309.3 ps, and its setup and hold figures are thinner than on 2064a88
+(+6.9 ps at SS, +0.7 ps at FF). The mends of commits bdd9ecd (the held read-data
+register's gate, a flow gate key for each fault, the memories' checks at
+55 ps) and 2064a88 (the routed port lift that counts from the gate's own
+clock pin and takes back a move that did not pay, the nearest taps) stand.
+The causes, the trials that were not kept and the overflow's are in
+[runs/2026-12-26-tap-limit-model-check.rst](runs/2026-12-26-tap-limit-model-check.rst).
 
 **Sign-off verdict: SIGNOFF PASS** (28 passed) in the run of commit
-2064a88: `make final` from an empty build folder, then `make signoff
+9bbbb29: `make final` from an empty build folder, then `make signoff
 THREADS=8 SIGNOFF_JOBS=3` in the same folder, in a working tree of that
-commit whose other changes were documents only; figures in
-`runs/signoff.csv`. The final DEF is byte for byte that of the trial
-layout built before it from the same flow code, comments aside. A clean run of the
-continuous integration (`.ci/run` with an empty HOME and an empty build
-folder, THREADS=6) on 2064a88 passed 22 of 22 steps in 33 minutes and wrote
-the same final DEF, byte for byte. The own checks in that
-`make signoff` passed but two: the clock report, which misses the
-insertion row, as `signoff/pending` lists, and the hand-off checks'
-`check-model` at SS, whose flat figures for `rd_rsp_valid` and
-`mnt_rsp_ready` are not those ports' worst paths (see Open items). Commits
-after 2064a88 change documents, pictures, the recorded figures and the
-pending rows only; no layout input.
+commit whose other changes were documents and the make rules of commit
+13aa91e, which touch only the hand-off checks; figures in
+`runs/signoff.csv`. The own checks in that `make signoff`
+passed but one: the clock report, which misses the insertion row, as
+`signoff/pending` lists. `make flat-ports` was run by hand once the
+sign-off's timing tables stood, before the own checks reached it, from the
+same results. Commits after
+9bbbb29 change documents, pictures, the recorded figures, the pending rows
+and the hand-off checks' make rules only; no layout input. A local run of
+the continuous integration on 9bbbb29 had not finished when these figures
+were written.
 
-Every figure in the 2064a88 column comes from that run: the sign-off's, and
+Every figure in the 9bbbb29 column comes from that run: the sign-off's, and
 the own reports' (`make clock-report`, `make hold-report`, `make
-margin-report`, `make check-utilization`) from its own checks. The bdd9ecd
-column is the sign-off run of that commit (run record Held read data
-through a core reset, a key for each flow gate, memory checks derated).
+margin-report`, `make check-utilization`) from its own checks. The 2064a88
+column is the sign-off run of that commit (run record The port lift and the
+nearest taps).
 
-| figure | specification | bdd9ecd | 2064a88 | run |
+| figure | specification | 2064a88 | 9bbbb29 | run |
 |---|---|---|---|---|
-| `clk` mean insertion at SS | at most 300 ps (own target) | 305.7 ps (297.1 ps sign-off) | 307.6 ps (301.9 ps sign-off): missed | `make clock-report` (flow's extraction), sign-off `clocks` |
-| skew between `clk` registers that exchange data, SS | at most 60 ps (own target) | 59.7 ps | 44.0 ps | `make clock-report` |
-| `clk` spread over every register, SS | | 68.4 ps | 52.3 ps | `make clock-report` (the bdd9ecd figure from the same report run again on its final layout) |
-| port registers against the mean, SS | -30 to +15 ps (own); 45 ps (sign-off) | -26.1 to +26.6 ps, 169 of 1,581 over: missed; 29.9 ps worst (sign-off) | -23.2 to +14.6 ps, none over; 21.3 ps at SS, 21.4 ps at TT, 25.4 ps at FF (sign-off, 0 of 1,575 over) | `make clock-report`, sign-off `clocks` |
-| memories ahead of the registers' mean, FF | at least 40 ps (own) | 41.2 ps | 41.0 ps | `make clock-report` |
-| `ring_clk` skew | at most 10 ps (own) | 3.2 ps (SS), 2.2 ps (FF) | 3.0 ps (SS), 1.9 ps (FF) | `make clock-report` |
-| clock slew at clock pins, TT | at most 60 ps | 46.4 ps | 45.6 ps, 0 of 23,819 pins over | sign-off `clocks` |
-| hold cells on the routed block | at most 4,200 (own) | 3,871 (333 on memory inputs) | 3,744 (346 on memory inputs) | `make hold-report` |
-| standard cells (taps, fill and decap left out) | | 118,820 | 118,841 | `make check-utilization` |
-| cell area | | 19,079 um2 | 19,040 um2 | sign-off `goals` |
-| power on the workload, TT | | 152.8 mW (clock network 16.0 mW) | 152.9 mW (clock network 16.0 mW, memories 113.0 mW from the typical Liberty, an estimate) | sign-off `power` |
-| worst setup, SS | no negative slack | +32.5 ps (func), +687.9 ps (shift) | +13.2 ps (func, a read-link register pair), +688.7 ps (shift) | sign-off `slack` |
-| worst hold | no negative slack | +17.9 ps SS, +10.7 ps TT, +3.8 ps FF | +9.6 ps SS, +7.6 ps TT, +1.9 ps FF (`lk5_req_data[64]` into its port register) | sign-off `slack` |
-| functional margins, SS setup and FF hold | no negative slack | register to register +32.5 ps, inputs +95.4 ps, outputs +70.6 ps; hold +3.8 ps (registers and memories), +4.4 ps (inputs), +13.4 ps (scan inputs), +6.7 ps (shift paths) | register to register +13.2 ps, inputs +112.2 ps, outputs +72.6 ps; hold +4.4 ps (registers and memories), +1.9 ps (inputs), +16.7 ps (scan inputs), +4.6 ps (shift paths) | `make margin-report` in the same `make signoff` |
-| static IR drop | at most 3% per rail (2.0% the block's share, 12.6 mV at 0.63 V) | VDD 11.1 mV (1.76% of 0.63 V), VSS 10.1 mV (1.60%) | VDD 11.6 mV (1.84% of 0.63 V), VSS 8.7 mV (1.39%) | sign-off `ir` |
+| `clk` mean insertion at SS | at most 300 ps (own target) | 307.6 ps (301.9 ps sign-off) | 305.1 ps (309.3 ps sign-off): missed | `make clock-report` (flow's extraction), sign-off `clocks` |
+| skew between `clk` registers that exchange data, SS | at most 60 ps (own target) | 44.0 ps | 47.2 ps | `make clock-report` |
+| `clk` spread over every register, SS | | 52.3 ps | 61.4 ps | `make clock-report` |
+| port registers against the mean, SS | -30 to +15 ps (own); 45 ps (sign-off) | -23.2 to +14.6 ps, none over; 21.3 ps at SS, 21.4 ps at TT, 25.4 ps at FF (sign-off, 0 of 1,575 over) | -28.9 to +12.0 ps, none over; 27.8 ps at SS, 22.6 ps at TT, 25.4 ps at FF (sign-off, 0 of 1,572 over) | `make clock-report`, sign-off `clocks` |
+| memories ahead of the registers' mean, FF | at least 40 ps (own) | 41.0 ps | 43.9 ps | `make clock-report` |
+| `ring_clk` skew | at most 10 ps (own) | 3.0 ps (SS), 1.9 ps (FF) | 3.1 ps (SS), 2.1 ps (FF) | `make clock-report` |
+| clock slew at clock pins, TT | at most 60 ps | 45.6 ps | 45.4 ps, 0 of 23,819 pins over | sign-off `clocks` |
+| hold cells on the routed block | at most 4,200 (own) | 3,744 (346 on memory inputs) | 3,318 (344 on memory inputs) | `make hold-report` |
+| standard cells (taps, fill and decap left out) | | 118,841 | 118,359 | `make check-utilization` |
+| cell area | | 19,040 um2 | 19,018 um2 | sign-off `goals` |
+| power on the workload, TT | | 152.9 mW (clock network 16.0 mW) | 153.3 mW (memories from the typical Liberty, an estimate) | sign-off `power` |
+| worst setup, SS | no negative slack | +13.2 ps (func), +688.7 ps (shift) | +6.9 ps (func, a walk context register pair), +686.5 ps (shift) | sign-off `slack` |
+| worst hold | no negative slack | +9.6 ps SS, +7.6 ps TT, +1.9 ps FF | +8.1 ps SS, +4.9 ps TT, +0.7 ps FF (`lk3_req_data[64]` into its port register) | sign-off `slack` |
+| functional margins, SS setup and FF hold | no negative slack | register to register +13.2 ps, inputs +112.2 ps, outputs +72.6 ps; hold +4.4 ps (registers and memories), +1.9 ps (inputs), +16.7 ps (scan inputs), +4.6 ps (shift paths) | register to register +6.9 ps, inputs +101.2 ps, outputs +38.6 ps; hold +4.1 ps (registers and memories), +0.7 ps (inputs), +4.9 ps (scan inputs), +5.3 ps (shift paths) | `make margin-report` in the same `make signoff` |
+| static IR drop | at most 3% per rail (2.0% the block's share, 12.6 mV at 0.63 V) | VDD 11.6 mV (1.84% of 0.63 V), VSS 8.7 mV (1.39%) | VDD 9.7 mV (1.39% of the 0.70 V that the sign-off now divides by; 1.54% of 0.63 V), VSS 8.5 mV (1.21%; 1.34% of 0.63 V) | sign-off `ir` |
 
 Figures of the own reports are on the flow's extraction of the final layout,
 the functional margins on the views' extraction, which is the sign-off's.
-The port lift kept the moves of 22 gates, 9 of them onto buffers of their
-own, and the ECO stage added 8 delay cells. The tree stage's setup repair left 8,632 SLVT
-cells where bdd9ecd's left 3,510 (7.5% of the cells against 3.5%, limit
-32%).
+The sign-off reads the mean arrival 4.2 ps above the own report on this
+layout, where it read 5.7 ps below on 2064a88: on its extraction the trunk's
+upper nets arrive later (level-4, level-3 and level-2 inputs 7.3, 12.1 and
+11.8 ps later on the mean, against the flow's extraction of the same
+layout); the cause was not found. The port lift kept the moves of 22
+gates, 10 of them onto buffers of their own, and the ECO stage added 8
+delay cells. The tree stage's setup
+repair left 6.2% SLVT cells (7.5% on 2064a88, limit 32%).
 
-| other target | specification | 2064a88 | run |
+| other target | specification | 9bbbb29 | run |
 |---|---|---|---|
 | nested hits per 1,000 cycles, sustained workload | at least 4000 | 4000 | bench `workload` (RTL) |
 | nested-hit latency over all bank pairs | at most 15 cycles, equal for every pair | 14, spread 0, 64 pairs | bench `latency` (RTL) |
@@ -100,23 +109,23 @@ cells where bdd9ecd's left 3,510 (7.5% of the cells against 3.5%, limit
 | outline | 1.4:1, die at most 84,950 um2 | 344.736 x 246.240 um, 84,888 um2, 1.4000:1 | sign-off `goals` |
 | router DRC and global-route overflow | clean | 0 violations; 25 overflow markers in the router's 10% reserve at the first global route, each by one track | flow gates `route-drc`, `route-open`, `route-overflow`; sign-off `routing` |
 | ports buffered | every port meets a buffer | 0 ports meet logic with no buffer | flow gate `port-buffers`, sign-off `electrical` |
-| DRC, LVS | clean | clean (148,223 markers in rules that stock blocks break too are not judged, among them the via-width rules that the wide trunk nets add to) | sign-off `drc`, `lvs` |
-| equivalence of the routed netlist with the RTL | proved | EQUIVALENT (`make equivalence` in the CI run of 2064a88, same layout); sign-off `equiv` passed | `make equivalence`, sign-off `equiv` |
-| SLVT share | at most 32% of cells | 7.5% | `make check-vt` |
+| DRC, LVS | clean | clean (151,752 markers in rules that stock blocks break too are not judged, among them the via-width rules that the wide trunk nets add to) | sign-off `drc`, `lvs` |
+| equivalence of the routed netlist with the RTL | proved | EQUIVALENT (`make equivalence` on the signed-off build); sign-off `equiv` passed | `make equivalence`, sign-off `equiv` |
+| SLVT share | at most 32% of cells | 6.2% | `make check-vt` |
 | reserved M7 tracks | no block shape on them | no shape on a reserved track | `make check-tracks`, sign-off `placement` |
 | four-state reset, scan shift | pass | pass; 32 of 32 chains shift | own checks |
-| hand-off views | LEF with reserved tracks, timing models, pin order | LEF, pin order and trial route (3,592 links, 0 DRC) pass, each failing its bad case; the timing models pass at TT and FF and fail at SS on two ports whose flat figure is not their worst path (see Open items) | `make handoff-checks` |
+| hand-off views | LEF with reserved tracks, timing models, pin order | LEF, pin order and trial route (3,592 links, 0 DRC) pass; the timing models pass at SS, TT and FF with each input compared with its own worst paths (3,286 port checks a corner, none missing); each check fails its bad case | `make handoff-checks` |
 
 The RTL last changed at commit d146d75 (DR-56 in the review table).
 
 ## Release
 
 Release 1.0 is commit 35ad691, signed off by its release run. No later
-commit is released: `signoff/pending` holds the global-route reserve row,
-the clock report's insertion row and the timing models' check at SS, so
-`signoff run signoff/ptw.toml --release` was not run. The views of the
-2064a88 layout are built by `make views` and checked by `make
-handoff-checks` in its run, but are not handed over as a release.
+commit is released: `signoff/pending` holds the global-route reserve row and
+the clock report's insertion row, so `signoff run signoff/ptw.toml
+--release` was not run. The views of the 9bbbb29 layout are built by `make
+views` and checked by `make handoff-checks` in its run, but are not handed
+over as a release.
 
 `make views` writes, into `build/flow/views/`: `ptw.gds`, `ptw.lef`,
 `ptw_slow.lib`, `ptw_typical.lib`, `ptw_fast.lib`, `ptw.v`, `ptw.spef` (the
@@ -127,43 +136,40 @@ and `ptw_shift.sdc`, with the committed pin order
 
 ## Open items
 
-- **`clk` mean insertion** (`signoff/pending` under `clock-report`): 307.6 ps
-  at SS against 300 ps on the flow's extraction (301.9 ps as the sign-off
-  reads the mean). The routed balance slows the early branches toward the
-  90th percentile of the gates' means, and the insertion followed that
-  target at 0.939 of it on the layouts of 775de3c, bdd9ecd and 2064a88
-  (322.6, 325.2 and 327.6 ps). With the gates moved to nearer taps the
-  gates' means entering that balance came about 2 ps later, for a reason
-  not found; the tap loads by count do not explain it. A lower target takes
-  the memories' advance below its 40 ps row with it (38.9 ps at the 80th
-  percentile, with 303.4 ps). An inverter-based trunk was not tried.
+- **`clk` mean insertion** (`signoff/pending` under `clock-report`): 305.1 ps
+  at SS against 300 ps on the flow's extraction (309.3 ps as the sign-off
+  reads the mean, 301.9 ps on 2064a88), past the 303.0 ps of commit 775de3c. The routed balance
+  slows the early branches toward the 90th percentile of the gates' means,
+  and the insertion comes out at about 0.94 of that target (323.1 ps on
+  9bbbb29). The latest branches hold port registers: port 2 to 7's response
+  registers in the north strip, below a level-1 buffer whose level-2 net
+  (223 um, four level-1 buffers and six memory buffers) reaches it 24 ps
+  after its driver. A target at the 85th percentile gave 302.8 ps but left
+  25 port registers above +15 ps of the mean, and the other lower targets
+  and sizing rules tried did the same or worse. An inverter-based trunk was
+  not tried.
 - **Global routing** (`signoff/pending` under `route-overflow`): 25 overflow
   markers, each one track into the 10% reserve of the layer adjustment, at
-  the first global route: 5 at the west end of the walk cache and 5 at the
-  bank 3/7 mouth in the central channel, 7 at the pin edges of bank 2's
-  memories, 4 in the north strip over bank 2's east memory column, and 4
-  more. Detailed routing closes with no violation. On bdd9ecd the north
-  strip held 12 of 31: port registers stood far along the strip from their
-  pins (DR-62), and long tap wires ran there (DR-61, mended). Keeping each
-  port's registers in its eighth of the strip, and placing the pins again
-  after placement, were tried and not kept.
-- **Timing models at SS** (`signoff/pending` under `check-model`): `make
-  check-model` fails at SS on `rd_rsp_valid` (model 275.5 ps against a
-  flat 320.7 ps) and `mnt_rsp_ready` (222.5 against 261.0), tolerance
-  30.2 ps. The check takes a port's flat figure from the sign-off's timing
-  table, which gives each endpoint only its worst start point; on this
-  layout the read-link gate enables' and the maintenance state register's
-  worst start is another register, so those ports' worst paths drop out of
-  the table. The flow's timer on the views' extraction and constraints reads
-  the two ports at 266.9 and 213.9 ps, 8.6 ps under the model, as every
-  other input group is at 5 to 9 ps. The check is not mended, and its
-  failure stands.
-- **Thin hold margins**: +1.9 ps at FF at sign-off on `lk5_req_data[64]`
-  into its port register, +4.4 ps on registers and memories, +4.6 ps on
+  the first global route: 9 in the north strip at the top corner of bank
+  2's east memory column, 5 at that column's pin edge and 11 in the central
+  channel. Detailed routing closes with no violation. Bank 2's write-data
+  and hold registers (about 512) stand in the north strip above that
+  column rather than in the bank channel beside its pins, and each
+  write-data bit drives the same pin of all four of the bank's memories;
+  nothing in the flow keeps a bank's memory data registers beside its
+  memories (DR-62). No placement change was tried in this run.
+- **Two extractions part**: the sign-off's extraction reads this layout's
+  trunk later than the flow's, by 7 to 12 ps at the inputs of levels 4 to
+  2, so the sign-off's mean arrival (309.3 ps) stands 4.2 ps above the own
+  report's, where on 2064a88 it stood 5.7 ps below. The balances work on
+  the flow's extraction. The cause was not found.
+- **Thin hold margins**: +0.7 ps at FF at sign-off on `lk3_req_data[64]`
+  into its port register (and +0.7 to +0.8 ps on two other input ports),
+  +4.1 ps on registers and memories, +4.9 ps on scan inputs and +5.3 ps on
   shift paths; positive, with no room for a later change without a new run.
-  The ECO stage mends register inputs under 4 ps on the sign-off's kind of
-  extraction before its own edits and routing; this input read more than
-  that there.
+  Setup at SS is +6.9 ps at sign-off. The ECO stage mends register inputs
+  under 4 ps on the sign-off's kind of extraction; these inputs were not
+  among the 8 that it mended.
 - **The planned trunk** is not what was built: the trunk is a
   tree of quarters placed at its loads' centroids, not a trunk along the
   central channel with taps into the bank channels, and wire lengths from
@@ -194,7 +200,7 @@ runs each step. Nothing else is fetched.
 |---|---|
 | `make ci` | the test command: the flow gates' bad case, `signoff` on the RTL and testbench (bench, mutants, coverage), the flow at full size through the final database with its gates (overflow, router DRC, open nets, supply, port buffers, setup and hold per mode), the floorplan check and its failing case, the early sign-off check on the placed and the routed database, the equivalence of the routed netlist with the RTL and the gate-copy merge's failing case, and the own checks on the routed block with their failing cases (22 steps, 33 min on 2064a88 with 6 threads, beside a sign-off run) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `eco`, `final`, `views` | the flow by stage, into `build/flow/`; a stage reruns only when its inputs' content changes; `views` writes the hand-off views into `build/flow/views/` |
-| `make signoff` | rebuilds every stage, then runs the whole sign-off with `--record` and every own check, the hand-off checks included (outside CI). On 2064a88 with THREADS=8 and SIGNOFF_JOBS=3 the flow from an empty folder took 11 min, the sign-off 92 min (part of it beside a CI run) and the own checks 22 min |
+| `make signoff` | rebuilds every stage, then runs the whole sign-off with `--record` and every own check, the hand-off checks included (outside CI). On 9bbbb29 the flow from an empty folder took 9 min with THREADS=14, and with THREADS=8 and SIGNOFF_JOBS=3 the sign-off 101 min and the own checks 20 min, `make flat-ports` (17 min) having been run before them |
 | `make own-checks` | the own checks alone, on the last layout, the broken designs that the bench must fail (`bench-bad`) included |
 | `make model` | the Murphi protocol models (outside CI; needs `rumur`) |
 
