@@ -81,7 +81,7 @@ nearest taps).
 | hold cells on the routed block | at most 4,200 (own) | 3,744 (346 on memory inputs) | 3,318 (344 on memory inputs) | `make hold-report` |
 | standard cells (taps, fill and decap left out) | | 118,841 | 118,359 | `make check-utilization` |
 | cell area | | 19,040 um2 | 19,018 um2 | sign-off `goals` |
-| power on the workload, TT | | 152.9 mW (clock network 16.0 mW) | 153.3 mW (memories from the typical Liberty, an estimate) | sign-off `power` |
+| power on the workload, TT | | 152.9 mW (clock network 16.0 mW) | 153.3 mW (clock network 16.4 mW, memories 113.0 mW from the typical Liberty, an estimate) | sign-off `power` |
 | worst setup, SS | no negative slack | +13.2 ps (func), +688.7 ps (shift) | +6.9 ps (func, a walk context register pair), +686.5 ps (shift) | sign-off `slack` |
 | worst hold | no negative slack | +9.6 ps SS, +7.6 ps TT, +1.9 ps FF | +8.1 ps SS, +4.9 ps TT, +0.7 ps FF (`lk3_req_data[64]` into its port register) | sign-off `slack` |
 | functional margins, SS setup and FF hold | no negative slack | register to register +13.2 ps, inputs +112.2 ps, outputs +72.6 ps; hold +4.4 ps (registers and memories), +1.9 ps (inputs), +16.7 ps (scan inputs), +4.6 ps (shift paths) | register to register +6.9 ps, inputs +101.2 ps, outputs +38.6 ps; hold +4.1 ps (registers and memories), +0.7 ps (inputs), +4.9 ps (scan inputs), +5.3 ps (shift paths) | `make margin-report` in the same `make signoff` |
