@@ -180,8 +180,14 @@ by the layout tool on this final layout, the trunk's inputs read later on
 the sign-off's extraction than on the flow's, by 7.3 ps at level 4, 12.1 ps
 at level 3, 11.8 ps at level 2, 7.8 ps at level 1 and 6.6 ps at the taps
 (means over each level), so most of it lies on the wide nets from the entry
-down to level 2. Why the two extractions part on this layout by 10 ps more
-than on 2064a88 was not found.
+down to level 2. Summed over their resistor segments, the sign-off's SPEF
+gives the entry's net 4.0 times the resistance of the flow's (2,743 against
+689 ohm), level 4's net 1.6 times and the four level-3 nets 1.4 to 1.9
+times. Why the two extractions part on this layout by 10 ps more than on
+2064a88 was not established; one reading, not tested, is that the level-3
+buffers at full size leave these nets' delay more to their wires, where
+the sign-off's extraction reads more resistance, and less to their
+drivers.
 
 Own checks: ``own checks failed: clock-report``; every other check passed
 and every bad case failed as it must::

@@ -161,8 +161,11 @@ and `ptw_shift.sdc`, with the committed pin order
 - **Two extractions part**: the sign-off's extraction reads this layout's
   trunk later than the flow's, by 7 to 12 ps at the inputs of levels 4 to
   2, so the sign-off's mean arrival (309.3 ps) stands 4.2 ps above the own
-  report's, where on 2064a88 it stood 5.7 ps below. The balances work on
-  the flow's extraction. The cause was not found.
+  report's, where on 2064a88 it stood 5.7 ps below. The sign-off's
+  extraction gives the entry's wide net 4.0 times the flow's summed
+  resistance and the level-4 and level-3 nets 1.4 to 1.9 times. The
+  balances work on the flow's extraction. Why the gap moved between the
+  two layouts was not established.
 - **Thin hold margins**: +0.7 ps at FF at sign-off on `lk3_req_data[64]`
   into its port register (and +0.7 to +0.8 ps on two other input ports),
   +4.1 ps on registers and memories, +4.9 ps on scan inputs and +5.3 ps on
