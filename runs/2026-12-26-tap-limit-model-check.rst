@@ -219,3 +219,8 @@ registers, 747 on data pins inside the units and 145 on the rest: 426
 fewer than on 2064a88. ``make equivalence`` on the signed-off build:
 EQUIVALENT. The pin order written again from this layout is the committed
 one.
+
+A clean run of the continuous integration (``.ci/run``, empty HOME, empty
+build folder, THREADS=14) on 9bbbb29 passed 22 of 22 steps in 35 minutes,
+the routed netlist EQUIVALENT to the RTL, and wrote the same
+``6_final.def``, byte for byte.

@@ -59,9 +59,11 @@ passed but one: the clock report, which misses the insertion row, as
 sign-off's timing tables stood, before the own checks reached it, from the
 same results. Commits after
 9bbbb29 change documents, pictures, the recorded figures, the pending rows
-and the hand-off checks' make rules only; no layout input. A local run of
-the continuous integration on 9bbbb29 had not finished when these figures
-were written.
+and the hand-off checks' make rules only; no layout input. A clean run of
+the continuous integration (`.ci/run` with an empty HOME and an empty build
+folder, THREADS=14) on 9bbbb29 passed 22 of 22 steps in 35 minutes, the
+routed netlist EQUIVALENT to the RTL, and wrote the signed-off final DEF,
+byte for byte.
 
 Every figure in the 9bbbb29 column comes from that run: the sign-off's, and
 the own reports' (`make clock-report`, `make hold-report`, `make
