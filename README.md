@@ -203,7 +203,7 @@ runs each step. Nothing else is fetched.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the flow gates' bad case, `signoff` on the RTL and testbench (bench, mutants, coverage), the flow at full size through the final database with its gates (overflow, router DRC, open nets, supply, port buffers, setup and hold per mode), the floorplan check and its failing case, the early sign-off check on the placed and the routed database, the equivalence of the routed netlist with the RTL and the gate-copy merge's failing case, and the own checks on the routed block with their failing cases (22 steps, 33 min on 2064a88 with 6 threads, beside a sign-off run) |
+| `make ci` | the test command: the flow gates' bad case, `signoff` on the RTL and testbench (bench, mutants, coverage), the flow at full size through the final database with its gates (overflow, router DRC, open nets, supply, port buffers, setup and hold per mode), the floorplan check and its failing case, the early sign-off check on the placed and the routed database, the equivalence of the routed netlist with the RTL and the gate-copy merge's failing case, and the own checks on the routed block with their failing cases (22 steps, 35 min on 9bbbb29 with 14 threads) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `eco`, `final`, `views` | the flow by stage, into `build/flow/`; a stage reruns only when its inputs' content changes; `views` writes the hand-off views into `build/flow/views/` |
 | `make signoff` | rebuilds every stage, then runs the whole sign-off with `--record` and every own check, the hand-off checks included (outside CI). On 9bbbb29 the flow from an empty folder took 9 min with THREADS=14, and with THREADS=8 and SIGNOFF_JOBS=3 the sign-off 101 min and the own checks 20 min, `make flat-ports` (17 min) having been run before them |
 | `make own-checks` | the own checks alone, on the last layout, the broken designs that the bench must fail (`bench-bad`) included |
