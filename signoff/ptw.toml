@@ -25,6 +25,14 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# DIRECTED BENCH
+# Cases at the ports that the main bench's runs do not reach; the main bench's
+# files are fixed by the sign-off's locked copies.
+[[extra_bench]]
+top = "ptw_directed_tb"
+files = ["tb/ptw_tb_pkg.sv", "tests/bench/ptw_directed_tb.sv"]
+plusargs = ["+test=retry_flag_reset"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -16,12 +16,32 @@ fail() {
 command -v "$verilator" > /dev/null || fail "no $verilator"
 [ $# -gt 0 ] || fail "no RTL files given"
 
+# The files of a bench top: the main bench's from tb/bench.f, another's from its [[extra_bench]] entry in the
+# sign-off configuration.
+bench_files() {
+  local top=$1
+  if [ "$top" = ptw_tb ]; then
+    cat tb/bench.f
+    return
+  fi
+  python3 - "$top" <<'PY'
+import sys, tomllib
+with open("signoff/ptw.toml", "rb") as f:
+    config = tomllib.load(f)
+benches = [b for b in config.get("extra_bench", []) if b["top"] == sys.argv[1]]
+if len(benches) != 1:
+    sys.exit(f"{len(benches)} extra benches named {sys.argv[1]} in signoff/ptw.toml")
+print("\n".join(benches[0]["files"]))
+PY
+}
+
 # Copies the RTL into $work/NAME/source, applies the sed scripts to FILE and runs the bench test, which must
-# fail with a line that matches PATTERN after the line that matches MARK.
+# fail with a line that matches PATTERN after the line that matches MARK. TOP names the bench, ptw_tb by default.
 run_case() {
-  local name=$1 file=$2 edits=$3 test=$4 mark=$5 pattern=$6
+  local name=$1 file=$2 edits=$3 test=$4 mark=$5 pattern=$6 top=${7:-ptw_tb}
   local dir=$work/$name
   local copies=()
+  local bench
   rm -rf "$dir"
   for source in "${RTL[@]}"; do
     mkdir -p "$dir/source/$(dirname "$source")"
@@ -39,13 +59,14 @@ run_case() {
   # Mutants are judged without the RTL's assertions, so the copy drops them
   perl -0pi -e 's/(\w+:\s*)?assert\s*\((?:[^;])*?\);/begin end/gs' "${copies[@]}"
 
+  bench=$(bench_files "$top") || fail "$name: no files for the bench $top"
   {
     printf '%s\n' "${copies[@]}"
     printf '%s\n' tb/models/*.sv
-    cat tb/bench.f
+    printf '%s\n' "$bench"
   } > "$dir/files.f"
   # Built as sign-off builds the bench, since a four-state run stops in init on unknown macro rows first
-  "$verilator" --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module ptw_tb --Mdir "$dir/obj" \
+  "$verilator" --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module "$top" --Mdir "$dir/obj" \
     -o bench -f "$dir/files.f" > "$dir/build.log" 2>&1 || fail "$name: the bench did not build, log $dir/build.log"
   timeout "$limit" "$dir/obj/bench" $test +period_ns=0.9 > "$dir/sim.log" 2>&1
   [ $? -ne 124 ] || fail "$name: no result after $limit s"
@@ -87,6 +108,11 @@ run_case walk_cache_pair rtl/walk/ptw_walk_cache.sv \
 run_case walk_cache_set rtl/walk/ptw_walk_cache.sv \
   "sed -i 's/assign index_b = prefix\\[7:0\\] ^ prefix\\[15:8\\] ^ prefix\\[23:16\\] ^ {5.d0, prefix\\[26:24\\]}/assign index_b = ((prefix[7:0] ^ prefix[15:8] ^ prefix[23:16] ^ {5\\x27d0, prefix[26:24]}) \\& 8\\x27hFD)/' rtl/walk/ptw_walk_cache.sv" \
   "+test=ring" "test ring" "BENCH ERROR .* after a walk in other sets"
+
+# RETRY FLAGS THAT A CORE RESET LEAVES HELD
+run_case retry_flag_reset rtl/xbar/ptw_retry_flags.sv \
+  "sed -i 's/^      valid <= .0;\$/      ;/' rtl/xbar/ptw_retry_flags.sv" \
+  "+test=retry_flag_reset" "test retry_flag_reset" "BENCH ERROR .*: meeting" ptw_directed_tb
 
 [ $failed -eq 0 ] || fail "a broken design was not caught as expected"
 echo "bench-bad: PASS (each broken design fails its bench run)"
