@@ -8,12 +8,13 @@ timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Only faults that could be shown with a failing case are
 kept. DR-1 to DR-13 come from the first review of the plan, DR-14 to DR-19 from a
 second review of the revised plan, DR-20 to DR-27 were found while the
-specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, DR-30 from the first routed runs, DR-31 to DR-35 from the whole sign-off run and the closure work after it, DR-36 to DR-44 from the gate-level maint run and the mutants that survived it, DR-45 to DR-49 from reading the release 1.0 layout and its reports, DR-50 to DR-52 from the designed clock trunk's layouts, DR-53 to DR-55 from the work on its insertion, DR-56 to DR-59 from a reset sweep of the ring, a reading of the flow gates and constraints, and the first sign-off of the layout that mends them, DR-60 to DR-62 from reading that layout's clock tree and global route against the layout before it, and DR-63 and DR-64 from reading the next layout's routed balance and its timing-model check. The fixes are part of the Ratnapura-PTW specification
+specification was written, DR-28 came from the protocol models, DR-29 from the first synthesis, DR-30 from the first routed runs, DR-31 to DR-35 from the whole sign-off run and the closure work after it, DR-36 to DR-44 from the gate-level maint run and the mutants that survived it, DR-45 to DR-49 from reading the release 1.0 layout and its reports, DR-50 to DR-52 from the designed clock trunk's layouts, DR-53 to DR-55 from the work on its insertion, DR-56 to DR-59 from a reset sweep of the ring, a reading of the flow gates and constraints, and the first sign-off of the layout that mends them, DR-60 to DR-62 from reading that layout's clock tree and global route against the layout before it, DR-63 and DR-64 from reading the next layout's routed balance and its timing-model check, and DR-65 from a one-line fault of the RTL that every test passed. The fixes are part of the Ratnapura-PTW specification
 and the interface specification. A later change to the architecture gets the
 same review.
 
 The last column names the testbench run (latency, workload, random, maint,
-errors, ring, reset_core, reset_ring, reset_both, review), the flow run, the
+errors, ring, reset_core, reset_ring, reset_both, review), the directed bench's
+run (retry_flag_reset), the flow run, the
 sign-off run or the Murphi model that covers the case. The models
 ``ptw_messages`` and ``ptw_cycles`` are run by ``make model``, and a fault
 variant named beside a model is one that brings the fault back and must fail.
@@ -837,6 +838,24 @@ variant named beside a model is one that brings the fault back and must fail.
      - ``make check-model``; ``check-model-bad``, an input's checks moved
        where its worst endpoint has another worst start, which the check
        before the mend passed
+   * - DR-65
+     - minor
+     - A retry flag that a core reset leaves held, the flag's valid bit
+       without its reset value (the flag's key register loads whatever its
+       input carries during the reset), passed every run of the testbench,
+       none of which shows at the ports a flag held into a core reset. In the
+       directed case, port 1's flag, set before the reset, keeps the
+       port from taking a new flag after it, so port 1's replay wins by the
+       round robin and moves the host bank's pointer past guest bank 1, and
+       the next meeting of guest banks 1 and 2 goes to the wrong port.
+     - None in the design: the RTL clears the flags at reset, as the Core
+       reset section of the interface specification asks. The testbench's
+       files are fixed by the sign-off's locked copies, so the case stands
+       in a directed bench of its own that drives the ports and judges each
+       meeting from the host-bank rule.
+     - directed bench, run retry_flag_reset (counted by the sign-off's
+       mutants and coverage); ``bench-bad`` case retry_flag_reset, the
+       fault itself, which the run fails at the third meeting
 
 Checked and found sound in the same reviews: the port, descriptor and request
 bit budgets, the reversible set-index fold, the parity of fixed responses and
