@@ -1,6 +1,7 @@
 #!/bin/bash
 # Landing checks: function, the flow at full size through detailed routing,
-# and the checks on its placed and routed databases.
+# the checks on its placed and routed databases, and the broken designs that
+# the benches must fail.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -64,6 +65,7 @@ step scan-shift make scan-shift SCAN_NETLIST=build/flow/6_final.v
 step scan-shift-bad-case make scan-shift-bad SCAN_NETLIST=build/flow/6_final.v
 step four-state make four-state
 step four-state-bad-case make four-state-bad
+step bench-bad-cases make bench-bad
 
 for name in "${failures[@]}"; do echo "failed: $name"; done
 echo "$passed passed, $failed failed"
