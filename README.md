@@ -59,12 +59,15 @@ passed but one: the clock report, which misses the insertion row, as
 sign-off's timing tables stood, before the own checks reached it, from the
 same results. Commits after
 9bbbb29 change documents, pictures, the recorded figures, the pending rows,
-the hand-off checks' make rules and the tests only (the directed bench and
-its failing case, DR-65); no layout input and no RTL. A clean run of
-the continuous integration (`.ci/run` with an empty HOME and an empty build
-folder, THREADS=14) on 9bbbb29 passed 22 of 22 steps in 35 minutes, the
-routed netlist EQUIVALENT to the RTL, and wrote the signed-off final DEF,
-byte for byte.
+the hand-off checks' make rules, the tests and the CI steps only (the
+directed bench and its failing case, DR-65, and `make bench-bad` in `make
+ci`); no layout input and no RTL. A clean run of the continuous integration
+(`.ci/run` with an empty HOME and an empty build folder, THREADS=14) on
+9bbbb29 passed 22 of 22 steps in 35 minutes, the routed netlist EQUIVALENT
+to the RTL, and wrote the signed-off final DEF, byte for byte. The same run
+on d77fd72 passed 23 of 23 steps in 46 minutes (the step added is `make
+bench-bad`, 7 minutes), with the same final DEF and the same mutant and
+coverage figures (run record The directed bench).
 
 Every figure in the 9bbbb29 column comes from that run: the sign-off's, and
 the own reports' (`make clock-report`, `make hold-report`, `make
@@ -106,7 +109,7 @@ repair left 6.2% SLVT cells (7.5% on 2064a88, limit 32%).
 | nested hits per 1,000 cycles, sustained workload | at least 4000 | 4000 | bench `workload` (RTL) |
 | nested-hit latency over all bank pairs | at most 15 cycles, equal for every pair | 14, spread 0, 64 pairs | bench `latency` (RTL) |
 | a ring read cut by a core reset | done with the value before the reset, or status 2 | `reset_core` passes on the RTL and on both netlists from four starts each | bench `reset_core`, sign-off `gatesim` |
-| a core reset clears the retry flags | flags free after the reset (interface specification, Core reset) | the directed bench's `retry_flag_reset` passes on the RTL; the RTL with the flag's valid bit left out of the reset fails it at the third meeting (DR-65); run on commit 81b5941 (sign-off `mutants` and `coverage`, `make bench-bad`), not in the 9bbbb29 sign-off | directed bench, sign-off `mutants` (its run with no mutant on), `make bench-bad` |
+| a core reset clears the retry flags | flags free after the reset (interface specification, Core reset) | the directed bench's `retry_flag_reset` passes on the RTL; the RTL with the flag's valid bit left out of the reset fails it at the third meeting (DR-65); run in the CI of d77fd72 (sign-off `mutants` and `coverage`, `make bench-bad`), not in the 9bbbb29 sign-off | directed bench, sign-off `mutants` (its run with no mutant on), `make bench-bad` |
 | gate-level runs of the bench | pass | 22 of 22 (both netlists, four starts each) | sign-off `gatesim` |
 | mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 (survivors 16 and 98, see below) | sign-off `mutants` |
 | coverage | 90% lines and branches | 99.8% lines, 99.5% branches | sign-off `coverage` |
@@ -205,7 +208,7 @@ runs each step. Nothing else is fetched.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the flow gates' bad case, `signoff` on the RTL, the testbench and the directed bench (bench, mutants, coverage), the flow at full size through the final database with its gates (overflow, router DRC, open nets, supply, port buffers, setup and hold per mode), the floorplan check and its failing case, the early sign-off check on the placed and the routed database, the equivalence of the routed netlist with the RTL and the gate-copy merge's failing case, and the own checks on the routed block with their failing cases (22 steps, 35 min on 9bbbb29 with 14 threads) |
+| `make ci` | the test command: the flow gates' bad case, `signoff` on the RTL, the testbench and the directed bench (bench, mutants, coverage), the flow at full size through the final database with its gates (overflow, router DRC, open nets, supply, port buffers, setup and hold per mode), the floorplan check and its failing case, the early sign-off check on the placed and the routed database, the equivalence of the routed netlist with the RTL and the gate-copy merge's failing case, the own checks on the routed block with their failing cases, and the broken designs that the benches must fail (23 steps, 46 min on d77fd72 with 14 threads) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `eco`, `final`, `views` | the flow by stage, into `build/flow/`; a stage reruns only when its inputs' content changes; `views` writes the hand-off views into `build/flow/views/` |
 | `make signoff` | rebuilds every stage, then runs the whole sign-off with `--record` and every own check, the hand-off checks included (outside CI). On 9bbbb29 the flow from an empty folder took 9 min with THREADS=14, and with THREADS=8 and SIGNOFF_JOBS=3 the sign-off 101 min and the own checks 20 min, `make flat-ports` (17 min) having been run before them |
 | `make own-checks` | the own checks alone, on the last layout, the broken designs that the bench must fail (`bench-bad`) included |
@@ -220,9 +223,10 @@ Cases at the ports that its runs do not reach stand in the directed bench
 drives the ports itself and judges each case from the interface
 specification's rule; `signoff/ptw.toml` names it as an extra bench. The
 sign-off's mutants and coverage checks run it (its run with no mutant on must
-pass), its bench check runs the testbench's runs alone, and at a release
-only the testbench counts. `make bench-bad` runs it on the fault that it was
-written for.
+pass), its bench and gate-level checks run the testbench's runs alone, so the
+directed bench is not run on the netlists, and at a release only the
+testbench counts. `make bench-bad`, a step of `make ci`, runs it on the fault
+that it was written for.
 
 ### Hand-off views
 
