@@ -196,6 +196,11 @@ and `ptw_shift.sdc`, with the committed pin order
 - **Surviving mutants**: 16 (the ring acknowledge's reset value, a latency
   of one ring cycle within the response bound, DR-38) and 98 (equivalent,
   DR-41).
+- **Directed bench**: it holds one case (a core reset with a retry flag
+  held, DR-65) and runs on the RTL only; the sign-off's gate-level check
+  runs the testbench alone. The other reset values of the flag logic (its
+  sequence bits and age order) were not probed for faults that every run
+  passes.
 - The cluster top owner's acceptance of the views is theirs to give; the
   integration notes say what they check and against which run.
 
