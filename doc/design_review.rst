@@ -804,7 +804,13 @@ variant named beside a model is one that brings the fault back and must fail.
        9bbbb29 bank 2's write-data and hold registers stand in the north
        strip above its east memory column, and 14 of the 25 markers stand at
        that column's top corner and pin edge, where those nets turn down it
-       (run record of the tap limit and the model check's own paths).
+       (run record of the tap limit and the model check's own paths). The
+       one-gate change of commit d146d75 moved them there, and the north
+       channels have no room for them: held in by regions, moved in before
+       legalization or pulled in by net weights, they left 10,627, 396 and
+       16 to 21 markers, and the weighted placements' clock trees came out
+       11 to 27 ps later (run record of the bank data registers and the
+       clock tree).
      - flow gate ``route-overflow``
    * - DR-63
      - moderate

@@ -47,6 +47,14 @@ register's gate, a flow gate key for each fault, the memories' checks at
 clock pin and takes back a move that did not pay, the nearest taps) stand.
 The causes, the trials that were not kept and the overflow's are in
 [runs/2026-12-26-tap-limit-model-check.rst](runs/2026-12-26-tap-limit-model-check.rst).
+No later layout brings both rows back. The run record *The bank data
+registers and the clock tree*
+([runs/2026-12-27-bank-data-registers.rst](runs/2026-12-27-bank-data-registers.rst))
+finds what moved bank 2's data registers into the north strip (the one-gate
+change of commit d146d75; global placement is that sensitive) and gives
+eight mends of the placement and the tree: the one that pulls most of them
+back beside their memories gave 16 overflow markers but a clock tree 27 ps
+later (331.9 ps), and none met both rows, so none was kept.
 
 **Sign-off verdict: SIGNOFF PASS** (28 passed) in the run of commit
 9bbbb29: `make final` from an empty build folder, then `make signoff
@@ -153,8 +161,13 @@ and `ptw_shift.sdc`, with the committed pin order
   (223 um, four level-1 buffers and six memory buffers) reaches it 24 ps
   after its driver. A target at the 85th percentile gave 302.8 ps but left
   25 port registers above +15 ps of the mean, and the other lower targets
-  and sizing rules tried did the same or worse. An inverter-based trunk was
-  not tried.
+  and sizing rules tried did the same or worse. The trunk's upper levels
+  follow the placement: on a placement that moved bank 2's data registers,
+  the entry net ran on narrow M7 and the tree's gate means rose by 15 ps at
+  the median; holding the trunk to M5 and M6, a wider spacing, a cap on the
+  memories a level-2 net carries and buffers at their loads' mid-span did
+  not win it back (run record The bank data registers and the clock tree).
+  An inverter-based trunk was not tried.
 - **Global routing** (`signoff/pending` under `route-overflow`): 25 overflow
   markers, each one track into the 10% reserve of the layer adjustment, at
   the first global route: 9 in the north strip at the top corner of bank
@@ -164,7 +177,11 @@ and `ptw_shift.sdc`, with the committed pin order
   column rather than in the bank channel beside its pins, and each
   write-data bit drives the same pin of all four of the bank's memories;
   nothing in the flow keeps a bank's memory data registers beside its
-  memories (DR-62). No placement change was tried in this run.
+  memories (DR-62). Held there by regions, moved there before
+  legalization or pulled there by net weights, they left 10,627, 396 and
+  16 to 21 markers, and the placements that took most of them back gave a
+  `clk` insertion of 316.1 to 331.9 ps (run record The bank data registers
+  and the clock tree).
 - **Two extractions part**: the sign-off's extraction reads this layout's
   trunk later than the flow's, by 7 to 12 ps at the inputs of levels 4 to
   2, so the sign-off's mean arrival (309.3 ps) stands 4.2 ps above the own
