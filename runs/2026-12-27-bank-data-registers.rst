@@ -87,10 +87,11 @@ B. **Net weights** on the data registers' nets (each net of up to 12 pins
    ======  ===============  ==================  =======  =========  ======  ==============  =======
    4       92 (3,111 um)    1.70 million um     16       331.9 ps   54.7    -33.1 / +15.7   48.0
    8       97 (3,093 um)    1.71 million um     21       316.1 ps   53.6    -28.0 / +18.0   45.5
-   16      110 (3,838 um)   1.83 million um     not routed
+   16      110 (3,838 um)   1.83 million um     --       --         --      --              --
    ======  ===============  ==================  =======  =========  ======  ==============  =======
 
-   Placement wire is global placement's, 1.69 million um on 9bbbb29. At
+   Placement wire is global placement's, 1.69 million um on 9bbbb29; the
+   placement at weight 16 was not routed. At
    weight 4 banks 0 and 1 kept 57 and 54 registers outside their channels;
    at weight 8 bank 2's ``u_matched`` registers took the data registers'
    place in the strip (88 cells above the bank).
