@@ -9,13 +9,13 @@ data registers, and gives the mends tried for both rows. None of them gave
 a layout that meets both, and none was kept: the flow, the layout and the
 pending rows stay those of 9bbbb29.
 
-Every trial ran on this machine from the flow of commit 297dc08 (whose
+Every trial ran from the flow of commit 297dc08 (whose
 layout inputs are those of 9bbbb29) with the change named, in a build
 folder of its own. The 9bbbb29 figures are those of the clean CI build of
 commit d77fd72, whose final DEF is byte for byte the signed-off one.
 Markers are the route stage's overflow gate; insertion, skew, the port
-window and the memories' lead are the own clock report's (``make
-clock-report``, flow's extraction, SS, and FF for the lead), on the final
+window and the memories' advance are the own clock report's (``make
+clock-report``, flow's extraction, SS, and FF for the advance), on the final
 layout unless the row says "route stage", where the report read the route
 stage's DEF and the routed balance's extraction (on the weighted placement
 below both readings gave 331.9 ps). "Target" is the routed balance's
@@ -83,7 +83,7 @@ B. **Net weights** on the data registers' nets (each net of up to 12 pins
    database before global placement:
 
    ======  ===============  ==================  =======  =========  ======  ==============  =======
-   weight  bank 2 outside   placement wire      markers  insertion  skew    ports           lead
+   weight  bank 2 outside   placement wire      markers  insertion  skew    ports           advance
    ======  ===============  ==================  =======  =========  ======  ==============  =======
    4       92 (3,111 um)    1.70 million um     16       331.9 ps   54.7    -33.1 / +15.7   48.0
    8       97 (3,093 um)    1.71 million um     21       316.1 ps   53.6    -28.0 / +18.0   45.5
@@ -157,7 +157,7 @@ their memories only if other logic leaves the channel (A), and the channel
 then routes worse (A, D). Where a softer pull brings most of them back (B),
 the overflow meets its figure, but the trunk, a tree of quarters placed by
 its loads, comes out 11 to 27 ps later on the new placement, and lowering
-the routed target to win that back takes the memories' lead and the port
+the routed target to win that back takes the memories' advance and the port
 window with it (run record of the tap limit and the model check's own
 paths). The two rows move together with the placement. A trunk whose
 upper levels do not follow the placement, the planned trunk along the

@@ -52,9 +52,11 @@ registers and the clock tree*
 ([runs/2026-12-27-bank-data-registers.rst](runs/2026-12-27-bank-data-registers.rst))
 finds what moved bank 2's data registers into the north strip (the one-gate
 change of commit d146d75; global placement is that sensitive) and gives
-eight mends of the placement and the tree: the one that pulls most of them
-back beside their memories gave 16 overflow markers but a clock tree 27 ps
-later (331.9 ps), and none met both rows, so none was kept.
+eight mends of the placement and the tree, each a trial run of the flow of
+commit 297dc08 with one change: the one that pulls most of them back beside
+their memories gave 16 overflow markers but a clock tree 27 ps later
+(331.9 ps, own clock report of that trial), and none met both rows, so none
+was kept.
 
 **Sign-off verdict: SIGNOFF PASS** (28 passed) in the run of commit
 9bbbb29: `make final` from an empty build folder, then `make signoff
@@ -180,8 +182,8 @@ and `ptw_shift.sdc`, with the committed pin order
   memories (DR-62). Held there by regions, moved there before
   legalization or pulled there by net weights, they left 10,627, 396 and
   16 to 21 markers, and the placements that took most of them back gave a
-  `clk` insertion of 316.1 to 331.9 ps (run record The bank data registers
-  and the clock tree).
+  `clk` insertion of 316.1 to 331.9 ps (trial runs of the flow of commit
+  297dc08, run record The bank data registers and the clock tree).
 - **Two extractions part**: the sign-off's extraction reads this layout's
   trunk later than the flow's, by 7 to 12 ps at the inputs of levels 4 to
   2, so the sign-off's mean arrival (309.3 ps) stands 4.2 ps above the own
